@@ -225,24 +225,36 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 	$(OPENROAD) -log $(BUILD)/5_route.log flow/ipp/route.tcl
 
 # Timing and electrical ECO on the routed database, from its extracted wires
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_4_eco.odb
 
 $(BUILD)/5_route_%.spef: $(BUILD)/5_route.odb flow/ipp/extract.tcl
 	EXTRACT_STAGE=5_route EXTRACT_RULES=$(RCX_RULES_$*) EXTRACT_SPEF=$@ $(OPENROAD) \
 		-log $(BUILD)/5_route_$*.rcx.log flow/ipp/extract.tcl
+
+$(BUILD)/5_3_eco_%.spef: $(BUILD)/5_3_eco.odb flow/ipp/extract.tcl
+	EXTRACT_STAGE=5_3_eco EXTRACT_RULES=$(RCX_RULES_$*) EXTRACT_SPEF=$@ $(OPENROAD) \
+		-log $(BUILD)/5_3_eco_$*.rcx.log flow/ipp/extract.tcl
 
 $(BUILD)/5_3_eco.stamp: $(BUILD)/5_route.odb $(BUILD)/5_route_ss.spef $(BUILD)/5_route_ff.spef FORCE
 	@$(STAMP) $@ -- $(BUILD)/5_route.odb $(BUILD)/5_route_ss.spef $(BUILD)/5_route_ff.spef \
 		flow/ipp/eco.tcl $(SDC_FILES) $(LAYOUT_COMMON)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
-	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/ipp/eco.tcl
+	ECO_FROM=5_route ECO_TO=5_3_eco $(OPENROAD) -log $(BUILD)/5_3_eco.log flow/ipp/eco.tcl
+
+# Second round, on the wires of the cells that the first one added
+$(BUILD)/5_4_eco.stamp: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_ss.spef $(BUILD)/5_3_eco_ff.spef FORCE
+	@$(STAMP) $@ -- $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_ss.spef $(BUILD)/5_3_eco_ff.spef \
+		flow/ipp/eco.tcl $(SDC_FILES) $(LAYOUT_COMMON)
+
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_4_eco.stamp
+	ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD) -log $(BUILD)/5_4_eco.log flow/ipp/eco.tcl
 
 # Fill, final database and GDS
 final: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.stamp: $(BUILD)/5_3_eco.odb FORCE
-	@$(STAMP) $@ -- $(BUILD)/5_3_eco.odb flow/ipp/finish.tcl $(LAYOUT_COMMON)
+$(BUILD)/6_final.stamp: $(BUILD)/5_4_eco.odb FORCE
+	@$(STAMP) $@ -- $(BUILD)/5_4_eco.odb flow/ipp/finish.tcl $(LAYOUT_COMMON)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/6_final.stamp
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/ipp/finish.tcl

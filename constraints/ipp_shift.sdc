@@ -23,8 +23,6 @@ set timed_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_
 set_output_delay {*}$tester -max 8.0 $timed_outputs
 set_output_delay {*}$tester -min 0.0 $timed_outputs
 
-# rst_n stays asynchronous to scan_clk, and with the synchronizer bypassed it
-# reaches every flop, so its path is bounded to one pixel clock with no hold
-# check.
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# With the synchronizer bypassed, rst_n reaches every flop. The tester
+# drives it on its own cycle like any other input, so it is timed as a
+# clocked input on the 8.0 ns budget, recovery and removal both.

@@ -32,11 +32,11 @@ proc ns {seconds} {
     return [format %.4f [expr {$seconds * 1e9}]]
 }
 
-# Latest rising arrival of the clock at a pin
-proc rise_arrival {pin} {
+# Latest arrival of one edge of the clock at a pin
+proc edge_arrival {pin edge} {
     set worst ""
     set vertex [lindex [$pin vertices] 0]
-    set paths [$vertex path_iterator rise max]
+    set paths [$vertex path_iterator $edge max]
     while {[$paths has_next]} {
         set path [$paths next]
         if {$worst eq "" || [$path arrival] > $worst} {
@@ -84,7 +84,7 @@ while {[llength $nets]} {
             lappend tree_pins [$inst findITerm GCLK]
         } elseif {[string match *__diode* $name]} {
             continue
-        } elseif {[regexp {__(clk)?buf} $name]} {
+        } elseif {[regexp {__(clk)?(buf|inv)} $name]} {
             set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
             lappend nets [$output getNet]
             lappend tree_pins $output
@@ -111,11 +111,19 @@ foreach iterm $tree_pins {
             set kind gate
         } elseif {[string match *__diode* $name]} {
             set kind diode
-        } elseif {![regexp {__(clk)?buf} $name] && ![string match $clock_gate_pattern $name]} {
+        } elseif {![regexp {__(clk)?(buf|inv)} $name] && ![string match $clock_gate_pattern $name]} {
             set kind register
         }
     }
-    set arrival [rise_arrival $pin]
+    # Inside the tree, take the edge that becomes the sinks' rising edge,
+    # which is the earlier one behind an odd number of inverters.
+    set arrival [edge_arrival $pin rise]
+    if {$kind in {node diode}} {
+        set fall [edge_arrival $pin fall]
+        if {$arrival eq "" || ($fall ne "" && $fall < $arrival)} {
+            set arrival $fall
+        }
+    }
     if {$arrival eq ""} {
         puts $channel "unclocked\t[$iterm getName]"
         continue

@@ -50,13 +50,17 @@ def main():
     with ThreadPoolExecutor(len(CORNERS)) as pool:
         results = dict(pool.map(lambda corner: measure(corner, args), CORNERS))
 
+    # Registers and macro clock pins are the sinks. A clock gate's clock pin
+    # is a point inside the tree, timed against its enable by the gating
+    # check, so its arrival is printed but not held to the skew.
     failures = []
     print(f"{'corner':6} {'sinks':>6} {'min ns':>8} {'mean ns':>8} {'max ns':>8} {'skew ns':>8} "
-          f"{'data skew ns':>12} {'macro ns':>13} {'clock slew ns':>14} {'SRAM pin ns':>12}")
+          f"{'macro ns':>13} {'gate ns':>13} {'clock slew ns':>14} {'SRAM pin ns':>12}")
     for corner in CORNERS:
         rows = results[corner]
         unclocked = [row[1] for row in rows if row[0] == "unclocked"]
-        sinks = [(row[0], row[1], float(row[2])) for row in rows if row[0] in ("register", "gate", "macro")]
+        sinks = [(row[0], row[1], float(row[2])) for row in rows if row[0] in ("register", "macro")]
+        gates = [float(row[2]) for row in rows if row[0] == "gate"]
         tree = [(row[1], float(row[3])) for row in rows if row[0] in ("register", "gate", "macro", "node", "diode")]
         sram = [(row[1], float(row[2])) for row in rows if row[0] == "sram"]
         if unclocked:
@@ -66,15 +70,14 @@ def main():
             continue
         arrivals = [arrival for _, _, arrival in sinks]
         macros = [arrival for kind, _, arrival in sinks if kind == "macro"]
-        data_sinks = [arrival for kind, _, arrival in sinks if kind != "gate"]
-        data_skew = max(data_sinks) - min(data_sinks)
         latest = max(sinks, key=lambda sink: sink[2])
         earliest = min(sinks, key=lambda sink: sink[2])
         skew = latest[2] - earliest[2]
         slew_pin, slew = max(tree, key=lambda pin: pin[1])
         sram_pin, sram_slew = max(sram, key=lambda pin: pin[1])
+        gate_range = f"{min(gates):6.3f}-{max(gates):.3f}" if gates else "none"
         print(f"{corner:6} {len(sinks):6d} {earliest[2]:8.3f} {statistics.mean(arrivals):8.3f} "
-              f"{latest[2]:8.3f} {skew:8.3f} {data_skew:12.3f} {min(macros):6.3f}-{max(macros):.3f} {slew:14.3f} "
+              f"{latest[2]:8.3f} {skew:8.3f} {min(macros):6.3f}-{max(macros):.3f} {gate_range:>13} {slew:14.3f} "
               f"{sram_slew:12.3f}")
         if latest[2] > args.max_insertion:
             failures.append(f"{corner}: insertion {latest[2]:.3f} ns at {latest[1]} over {args.max_insertion} ns")

@@ -43,12 +43,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous and is released through the two-flop synchronizer in ipp_reset_sync."
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n steady while scan_clk runs."
-
 [power]
 # The chip's grid joins the met5 straps only at the west and east edges, so the
 # drop is fed there alone. 'make power-sources' writes these points from the

@@ -48,45 +48,8 @@ foreach kind {register gate macro} {
     puts "clock: [llength [lsearch -all -index 0 $sinks $kind]] ${kind}s on [$root_net getName]"
 }
 
-# Band centre line and column edges from the macros
-set north_low 1e9
-set south_high 0.0
-set column_starts {}
-dict for {row settings} $macro_rows {
-    foreach leaf [dict get $settings instances] {
-        set box [[flow_find_macro $leaf] getBBox]
-        if {$row eq "north"} {
-            set north_low [expr {min($north_low, [flow_um [$box yMin]])}]
-            lappend column_starts [flow_um [$box xMin]]
-        } else {
-            set south_high [expr {max($south_high, [flow_um [$box yMax]])}]
-        }
-    }
-}
-set centre_y [expr {($north_low + $south_high) / 2.0}]
-set column_starts [lsort -real $column_starts]
-set macro_width [flow_um [[[flow_find_macro [lindex [dict get $macro_rows north instances] 0]] getMaster] getWidth]]
-
-proc column_of {x} {
-    global column_starts macro_width channel_width
-    set column 0
-    foreach start [lrange $column_starts 1 end] {
-        if {$x >= $start - $channel_width / 2.0} {
-            incr column
-        }
-    }
-    return $column
-}
-
-proc half_of {y} {
-    global centre_y
-    return [expr {$y >= $centre_y ? "north" : "south"}]
-}
-
-# Find the timer's objects for database terminals and nets. Their names
-# carry escaped brackets, so they are looked up exactly, never as patterns.
-proc sink_pins {list} {
-    return [lmap sink $list {sta::find_pin [[lindex $sink 5] getName]}]
+proc lsum {values} {
+    return [tcl::mathop::+ 0.0 {*}$values]
 }
 
 proc centroid {list} {
@@ -99,14 +62,69 @@ proc centroid {list} {
     return [list [expr {$x / [llength $list]}] [expr {$y / [llength $list]}]]
 }
 
-# Insert one buffer between a net and some of its loads, and return the new
-# net. insert_buffer appends a number to the names it is given.
-proc clock_buffer {cell net list location name} {
-    insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] -load_pins [sink_pins $list] \
-        -location $location -buffer_name $name -net_name $name
-    set new_net [[lindex $list 0 5] getNet]
-    puts "clock: $name at [format {%.1f %.1f} {*}$location] drives [llength $list] sinks on [$new_net getName]"
-    return $new_net
+# Insert one buffer or inverter between the root net and some of its
+# loads, and return its input as a load of the level above. insert_buffer
+# takes no inverter, so the cell and its net are made here.
+proc clock_buffer {cell list location name} {
+    global root_net block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    $input connect $root_net
+    foreach sink $list {
+        set pin [lindex $sink 5]
+        $pin disconnect
+        $pin connect $net
+    }
+    lassign $location x y
+    $inst setLocation [flow_dbu $x] [flow_dbu $y]
+    $inst setPlacementStatus PLACED
+    return [list buffer $name $x $y $name $input]
+}
+
+# Split a set of sinks in two by count, across the longer side of their
+# bounding box, the first part taking the given share
+proc bisect {list {share 0.5}} {
+    set xs [lmap sink $list {lindex $sink 2}]
+    set ys [lmap sink $list {lindex $sink 3}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 2 : 3}] $list]
+    set first [expr {max(1, min([llength $sorted] - 1, int(round([llength $sorted] * $share))))}]
+    return [list [lrange $sorted 0 [expr {$first - 1}]] [lrange $sorted $first end]]
+}
+
+# Cut sinks into compact groups of at most a given size and span
+proc cluster {list size span} {
+    set xs [lmap sink $list {lindex $sink 2}]
+    set ys [lmap sink $list {lindex $sink 3}]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $list] <= 1 || ([llength $list] <= $size && $extent <= $span)} {
+        return [list $list]
+    }
+    set groups {}
+    foreach half [bisect $list] {
+        lappend groups {*}[cluster $half $size $span]
+    }
+    return $groups
+}
+
+# Split sinks into a given number of parts of about equal count
+proc split_parts {list parts} {
+    if {$parts <= 1 || [llength $list] <= 1} {
+        return [list $list]
+    }
+    set first_parts [expr {$parts / 2}]
+    lassign [bisect $list [expr {double($first_parts) / $parts}]] first second
+    return [concat [split_parts $first $first_parts] [split_parts $second [expr {$parts - $first_parts}]]]
 }
 
 proc net_registers {net} {
@@ -120,45 +138,13 @@ proc net_registers {net} {
     return $members
 }
 
-# Cut registers into groups of about a given size: strips across x, then
-# runs along y within each strip.
-proc split_groups {registers group_size} {
-    set count [llength $registers]
-    set groups [expr {($count + $group_size - 1) / $group_size}]
-    set strips [expr {max(1, int(round(sqrt($groups))))}]
-    set per_strip [expr {($count + $strips - 1) / $strips}]
-    set by_x [lsort -real -index 2 $registers]
-    set result {}
-    for {set strip 0} {$strip < $strips} {incr strip} {
-        set strip_members [lrange $by_x [expr {$strip * $per_strip}] [expr {($strip + 1) * $per_strip - 1}]]
-        set strip_members [lsort -real -index 3 $strip_members]
-        set strip_groups [expr {max(1, int(round(double([llength $strip_members]) / $group_size)))}]
-        set per_group [expr {([llength $strip_members] + $strip_groups - 1) / $strip_groups}]
-        for {set start 0} {$start < [llength $strip_members]} {incr start $per_group} {
-            lappend result [lrange $strip_members $start [expr {$start + $per_group - 1}]]
-        }
-    }
-    return $result
-}
-
-# Build one leaf level below a net, a buffer at the centre of each group
-proc leaf_level {net group_size prefix} {
-    global clock_leaf_cell
-    set index 0
-    foreach group [split_groups [net_registers $net] $group_size] {
-        clock_buffer $clock_leaf_cell $net $group [centroid $group] ${prefix}_$index
-        incr index
-    }
-    return $index
-}
-
 # Clone a clock gate for each further group of its registers, so that every
-# gate drives a few nearby leaves. The clones share the enable and the test
-# enable, and equivalence takes them as the same enable.
-proc clone_gate {gate group_size} {
+# gate drives a few nearby registers directly. The clones share the enable
+# and the test enable, and equivalence takes them as the same enable.
+proc clone_gate {gate group_size group_span} {
     global block
     set gate_net [[$gate findITerm GCLK] getNet]
-    set groups [split_groups [net_registers $gate_net] $group_size]
+    set groups [cluster [net_registers $gate_net] $group_size $group_span]
     set gates [list $gate]
     set index 0
     foreach group $groups {
@@ -186,93 +172,125 @@ proc clone_gate {gate group_size} {
         $target setPlacementStatus PLACED
         incr index
     }
-    puts "clock: [$gate getName] serves [llength $groups] groups"
     return $gates
 }
 
-# Clone the large clock gates and list the clones as sinks
-set gate_sinks [lsearch -all -inline -index 0 $sinks gate]
-set sinks [lsearch -all -inline -not -index 0 $sinks gate]
-foreach sink $gate_sinks {
-    foreach gate [clone_gate [[lindex $sink 5] getInst] $clock_gate_registers] {
+# Build the distribution above a set of loads, one level for each fanout
+# in the list and a level of taps below them, each tap serving about the
+# same number of loads. Return the inputs that the level above must drive.
+proc build_levels {loads fanouts cells name} {
+    global node_count clock_tap_loads tap_stage
+    if {![llength $fanouts]} {
+        set taps [expr {int(ceil(double([llength $loads]) / $clock_tap_loads))}]
+        return [lmap group [split_parts $loads $taps] {
+            incr node_count
+            lappend tap_stage ${name}_$node_count
+            clock_buffer [lindex $cells 0] $group [centroid $group] ${name}_$node_count
+        }]
+    }
+    set children {}
+    set index 0
+    foreach part [split_parts $loads [lindex $fanouts 0]] {
+        lappend children {*}[build_levels $part [lrange $fanouts 1 end] [lrange $cells 1 end] ${name}_$index]
+        incr index
+    }
+    incr node_count
+    return [list [clock_buffer [lindex $cells 0] $children [centroid $children] ${name}_$node_count]]
+}
+
+# Clone the clock gates, each clone's clock pin a load of the distribution
+set loads {}
+set last_stage {}
+set gate_count 0
+foreach sink [lsearch -all -inline -index 0 $sinks gate] {
+    foreach gate [clone_gate [[lindex $sink 5] getInst] $clock_gate_registers $clock_gate_span] {
         lassign [$gate getLocation] x y
         set clock_pin [$gate findITerm CLK]
-        lappend sinks [list gate [$clock_pin getName] [flow_um $x] [flow_um $y] [$gate getName] $clock_pin]
+        lappend loads [list gate [$clock_pin getName] [flow_um $x] [flow_um $y] [$gate getName] $clock_pin]
+        lappend last_stage [$gate getName]
+        incr gate_count
     }
 }
 global_connect
+puts "clock: $gate_count clock gates after cloning"
 
-# Trunk stage one, beside the multiplexer on the centre line
-lassign [$mux getLocation] mux_x
-set trunk_net [clock_buffer $clock_trunk_cell $root_net $sinks \
-    [list [expr {[flow_um $mux_x] + 10.0}] $centre_y] clock_trunk]
-
-# Trunk stage two, a buffer for each column at the middle of the band
-set middle_x [expr {([lindex $column_starts 0] + [lindex $column_starts end] + $macro_width) / 2.0}]
-set column_nets {}
-for {set column 0} {$column < [llength $column_starts]} {incr column} {
-    set members {}
-    foreach sink $sinks {
-        if {[column_of [lindex $sink 2]] == $column} {
-            lappend members $sink
-        }
-    }
-    set offset [expr {($column - ([llength $column_starts] - 1) / 2.0) * 10.0}]
-    dict set column_nets $column [clock_buffer $clock_trunk_cell $trunk_net $members \
-        [list [expr {$middle_x + $offset}] $centre_y] clock_column_$column]
-}
-
-# Branch taps, one for each half of a column
+# Free registers in compact leaves
 set leaf_count 0
-set macro_count 0
-dict for {column column_net} $column_nets {
-    foreach half {north south} {
-        set members {}
-        foreach sink $sinks {
-            if {[column_of [lindex $sink 2]] == $column && [half_of [lindex $sink 3]] eq $half} {
-                lappend members $sink
-            }
-        }
-        if {![llength $members]} {
-            continue
-        }
-        set registers [lsearch -all -inline -index 0 $members register]
-        set tap_location [centroid [expr {[llength $registers] ? $registers : $members}]]
-        set tap_net [clock_buffer $clock_branch_cell $column_net $members $tap_location \
-            clock_tap_${column}_$half]
-
-        # Put the free registers behind buffers of their own, so that they
-        # see one stage below the tap as the gated registers do.
-        set group_index 0
-        foreach group [split_groups $registers $clock_ungated_registers] {
-            set ungated_net [clock_buffer $clock_ungated_cell $tap_net $group [centroid $group] \
-                clock_ungated_${column}_${half}_$group_index]
-            incr leaf_count [leaf_level $ungated_net $clock_leaf_size clock_leaf_${column}_${half}_$group_index]
-            incr group_index
-        }
-
-        # Give each macro two stages from the tap, the second beside its pin,
-        # to match the gate and leaf stages of the registers.
-        foreach sink [lsearch -all -inline -index 0 $members macro] {
-            set pin_box [[lindex $sink 5] getBBox]
-            set pin_location [list [expr {[flow_um [$pin_box xMin]] - 8.0}] [flow_um [$pin_box yMin]]]
-            set macro_net [clock_buffer $clock_macro_branch_cell $tap_net [list $sink] $tap_location \
-                clock_macro_branch_$macro_count]
-            clock_buffer $clock_macro_leaf_cell $macro_net [list $sink] $pin_location \
-                clock_macro_leaf_$macro_count
-            incr macro_count
-        }
-    }
-}
-
-# Gated registers, one leaf level under each gate and clone
-foreach sink [lsearch -all -inline -index 0 $sinks gate] {
-    set gate [[lindex $sink 5] getInst]
-    incr leaf_count [leaf_level [[$gate findITerm GCLK] getNet] $clock_gate_leaf_size clock_leaf_[$gate getId]]
+foreach group [cluster [lsearch -all -inline -index 0 $sinks register] $clock_leaf_size $clock_leaf_span] {
+    lappend loads [clock_buffer $clock_leaf_cell $group [centroid $group] clock_leaf_$leaf_count]
+    lappend last_stage clock_leaf_$leaf_count
+    incr leaf_count
 }
 puts "clock: $leaf_count leaf buffers"
 
+# One buffer beside each macro clock pin, level with the gates and leaves
+set macro_count 0
+foreach sink [lsearch -all -inline -index 0 $sinks macro] {
+    set pin_box [[lindex $sink 5] getBBox]
+    set pin_location [list [expr {[flow_um [$pin_box xMin]] - 8.0}] [flow_um [$pin_box yMin]]]
+    lappend loads [clock_buffer $clock_macro_leaf_cell [list $sink] $pin_location clock_macro_$macro_count]
+    lappend last_stage clock_macro_$macro_count
+    incr macro_count
+}
+
+# Column of the band that a load lies in, from the macro columns
+set column_starts {}
+foreach leaf [dict get $macro_rows north instances] {
+    lappend column_starts [flow_um [[[flow_find_macro $leaf] getBBox] xMin]]
+}
+set column_starts [lsort -real $column_starts]
+
+proc column_of {x} {
+    global column_starts channel_width
+    set column 0
+    foreach start [lrange $column_starts 1 end] {
+        if {$x >= $start - $channel_width / 2.0} {
+            incr column
+        }
+    }
+    return $column
+}
+
+# Distribution of each column: north and south halves, their quarters and
+# the taps
+set node_count 0
+set tap_stage {}
+set column_nodes {}
+for {set column 0} {$column < [llength $column_starts]} {incr column} {
+    set members {}
+    foreach load $loads {
+        if {[column_of [lindex $load 2]] == $column} {
+            lappend members $load
+        }
+    }
+    lappend column_nodes {*}[build_levels $members $clock_column_fanouts $clock_column_cells clock_column_$column]
+}
+puts "clock: $node_count distribution cells over [llength $loads] loads"
+
+# Trunk from the multiplexer along the band's centre line. The second
+# stage stands at the middle and drives the eastern columns. The western
+# columns hang on the first stage behind a pad inverter, which keeps the
+# number of inversions even on every path and makes up most of the second
+# stage's delay.
+lassign [$mux getLocation] mux_x mux_y
+set middle_x [expr {[lsum [lmap node $column_nodes {lindex $node 2}]] / [llength $column_nodes]}]
+set centre_y [expr {[lsum [lmap node $column_nodes {lindex $node 3}]] / [llength $column_nodes]}]
+set east_nodes [lmap node $column_nodes {expr {[lindex $node 2] >= $middle_x ? [list $node] : [continue]}}]
+set east_nodes [lmap node $east_nodes {lindex $node 0}]
+set trunk_loads [list [clock_buffer $clock_trunk_cell $east_nodes [list $middle_x $centre_y] clock_trunk_1]]
+set pad_count 0
+foreach node $column_nodes {
+    if {[lindex $node 2] < $middle_x} {
+        lappend trunk_loads [clock_buffer $clock_pad_cell [list $node] [list [lindex $node 2] $centre_y] \
+            clock_pad_$pad_count]
+        incr pad_count
+    }
+}
+clock_buffer $clock_trunk_cell $trunk_loads [list [expr {[flow_um $mux_x] + 10.0}] $centre_y] clock_trunk_0
+puts "clock: trunk from [format %.0f [flow_um $mux_x]] um to [format %.0f $middle_x] um, [llength $east_nodes] columns east of the middle"
+
 # Legalize the tree
+global_connect
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 flow_save 4_1_tree
@@ -283,6 +301,103 @@ flow_save 4_1_tree
 set ::clock_tree_built 1
 set ::sdc_corner(max) slow
 set ::sdc_corner(min) fast
+flow_read_sdc $flow_mode
+estimate_parasitics -placement
+
+# Latest rising arrival of the clock at the sinks below a cell of the tree
+proc stage_arrival {name} {
+    global block
+    set latest 0.0
+    set net [[[$block findInst $name] findITerm [stage_output $name]] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {__(clkbuf|clkinv|sdlclkp)} [[$load getMaster] getName]]} {
+            set latest [expr {max($latest, [stage_arrival [$load getName]])}]
+            continue
+        }
+        set paths [[lindex [[sta::find_pin [$iterm getName]] vertices] 0] path_iterator rise max]
+        while {[$paths has_next]} {
+            set latest [expr {max($latest, [[$paths next] arrival] * 1e9)}]
+        }
+        $paths finish
+    }
+    return $latest
+}
+
+proc stage_output {name} {
+    global block
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getMTerm] getName]
+        }
+    }
+}
+
+proc stage_slew {name} {
+    return [get_property [sta::find_pin "$name/[stage_output $name]"] slew_max]
+}
+
+# Balance one level of the tree. A cell whose sinks see the clock well
+# before the latest one is given the next smaller cell. One that then
+# passes the latest sink or the slew limit gets its cell back and keeps it.
+proc balance {names slew_limit} {
+    global block clock_balance_rounds clock_balance_margin clock_smaller
+    set previous {}
+    set settled {}
+    set latest 0.0
+    for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
+        # Estimate the wires again, since their reduced models belong to
+        # the old cells
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set arrivals [dict create]
+        foreach name $names {
+            dict set arrivals $name [stage_arrival $name]
+        }
+        set restored 0
+        dict for {name master} $previous {
+            if {[dict get $arrivals $name] > $latest || [stage_slew $name] > $slew_limit} {
+                replace_cell $name $master
+                lappend settled $name
+                incr restored
+            }
+        }
+        if {$restored} {
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            foreach name [dict keys $previous] {
+                dict set arrivals $name [stage_arrival $name]
+            }
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+        set previous {}
+        if {$round < $clock_balance_rounds} {
+            dict for {name arrival} $arrivals {
+                set master [[[$block findInst $name] getMaster] getName]
+                if {$arrival < $latest - $clock_balance_margin && $name ni $settled
+                        && [dict exists $clock_smaller $master]} {
+                    replace_cell $name [dict get $clock_smaller $master]
+                    dict set previous $name $master
+                }
+            }
+        }
+        puts "clock: balance round $round, sinks from [format %.3f $earliest] to [format %.3f $latest] ns,\
+            $restored restored, [dict size $previous] made smaller"
+        if {![dict size $previous]} {
+            break
+        }
+    }
+}
+
+# Balance the leaves, gates and macro buffers, then the taps above them
+balance $last_stage $clock_balance_slew
+balance $tap_stage $clock_balance_tap_slew
+
+# Read the constraints again, since the mean arrival moved
 flow_read_sdc $flow_mode
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]

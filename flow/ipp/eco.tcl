@@ -5,7 +5,12 @@ source flow/ipp/setup_layout.tcl
 source flow/lib/flow.tcl
 set_thread_count $threads
 
-flow_open 5_route
+# Each round starts from the database before it and that database's
+# extracted wires, since the wires of cells added in a round are known only
+# once they are routed.
+set from_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route"}]
+set to_stage [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
+flow_open $from_stage
 set ::clock_tree_built 1
 set ::sdc_corner(max) slow
 set ::sdc_corner(min) fast
@@ -16,15 +21,10 @@ set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
 file mkdir $report_dir
 
 # Read the routed wires' parasitics, max RC for setup and min RC for hold
-read_spef -corner slow $build_dir/5_route_ss.spef
-read_spef -corner fast $build_dir/5_route_ff.spef
+read_spef -corner slow $build_dir/${from_stage}_ss.spef
+read_spef -corner fast $build_dir/${from_stage}_ff.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-
-# Time the reset at the scan modes' budget. The tester's 8.0 ns input delay
-# leaves 4.0 ns of the 12.0 ns bound for the reset's way to every flop in
-# shift and capture, the tightest of the three modes.
-set_input_delay {*}$outside -max 8.0 [get_ports rst_n]
 
 # Note where every cell stands, to find the nets that the repair touches
 set block [ord::get_db_block]
@@ -109,14 +109,14 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # Route the changed nets and repair their antennas
-set route_args [list -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1]
+set route_args [list -output_drc $report_dir/$to_stage.drc.rpt -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas $diode_master -ratio_margin 10
     detailed_route {*}$route_args
 }
-check_antennas -report_file $report_dir/5_3_eco.antenna.rpt
+check_antennas -report_file $report_dir/$to_stage.antenna.rpt
 
 global_connect
-flow_report 5_3_eco
-flow_save 5_3_eco
+flow_report $to_stage
+flow_save $to_stage

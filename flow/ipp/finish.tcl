@@ -5,7 +5,7 @@ source flow/ipp/setup_layout.tcl
 source flow/lib/flow.tcl
 set_thread_count $threads
 
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_4_eco.odb
 
 # Fill the rows
 filler_placement $fill_masters

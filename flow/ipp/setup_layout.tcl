@@ -3,20 +3,48 @@
 # Clock tree
 set clock_mux_master sky130_fd_sc_hd__mux2_4
 set clock_gate_pattern *dlclkp*
-set clock_trunk_cell sky130_fd_sc_hd__clkbuf_16
-set clock_branch_cell sky130_fd_sc_hd__clkbuf_16
-set clock_macro_branch_cell sky130_fd_sc_hd__clkbuf_8
-set clock_macro_leaf_cell sky130_fd_sc_hd__clkbuf_4
+
+# Trunk and distribution use inverters, which at ss take about 0.12 ns less
+# than a clkbuf_16 on the same wire. Every path passes six of them.
+set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
+set clock_pad_cell sky130_fd_sc_hd__clkinv_4
+
+# Each column splits into north and south halves and each half into four
+# quarters. A quarter's node drives as many taps as its loads need, at
+# about 10 loads a tap. Cells from the column node down to the tap.
+set clock_column_fanouts {2 4 1}
+set clock_column_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16
+    sky130_fd_sc_hd__clkinv_16}
+set clock_tap_loads 10
+
+# Leaves and gate clones are sized for 150 ps of clock-pin slew at tt. A
+# clkbuf_16 leaf takes 28 registers, and an sdlclkp_4 about 10. Spans are
+# the width and height of a group added.
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
-# The free registers hang behind a plain buffer, since a clkbuf looks to the
-# tree builder like a finished tree.
-set clock_ungated_cell sky130_fd_sc_hd__buf_16
-set clock_ungated_registers 240
-set clock_leaf_size 48
-# Gates are cloned to one a group of this many registers, and drive leaves
-# of fewer registers than the buffers do, since their output is weaker.
-set clock_gate_registers 64
-set clock_gate_leaf_size 24
+set clock_leaf_size 28
+set clock_leaf_span 150.0
+set clock_gate_registers 10
+set clock_gate_span 100.0
+set clock_macro_leaf_cell sky130_fd_sc_hd__clkbuf_8
+
+# Taps and last stages whose sinks see the clock more than the margin
+# before the latest sink get the next smaller cell. A last stage keeps its
+# slew under 0.20 ns at ss, which is about 0.13 ns at tt, and a tap under
+# 0.45 ns.
+set clock_balance_rounds 4
+set clock_balance_margin 0.15
+set clock_balance_slew 0.20
+set clock_balance_tap_slew 0.45
+set clock_smaller {
+    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+    sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2
+    sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
+}
 
 # Timing repair after the tree
 set hold_margin 0.10
