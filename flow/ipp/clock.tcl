@@ -178,23 +178,25 @@ proc clone_gate {gate group_size group_span} {
 # Build the distribution above a set of loads, one level for each fanout
 # in the list and a level of taps below them, each tap serving about the
 # same number of loads. Return the inputs that the level above must drive.
-proc build_levels {loads fanouts cells name} {
-    global node_count clock_tap_loads tap_stage
+proc build_levels {loads fanouts cells name {level 0}} {
+    global node_count clock_tap_loads level_cells
     if {![llength $fanouts]} {
         set taps [expr {int(ceil(double([llength $loads]) / $clock_tap_loads))}]
         return [lmap group [split_parts $loads $taps] {
             incr node_count
-            lappend tap_stage ${name}_$node_count
+            dict lappend level_cells $level ${name}_$node_count
             clock_buffer [lindex $cells 0] $group [centroid $group] ${name}_$node_count
         }]
     }
     set children {}
     set index 0
     foreach part [split_parts $loads [lindex $fanouts 0]] {
-        lappend children {*}[build_levels $part [lrange $fanouts 1 end] [lrange $cells 1 end] ${name}_$index]
+        lappend children {*}[build_levels $part [lrange $fanouts 1 end] [lrange $cells 1 end] ${name}_$index \
+            [expr {$level + 1}]]
         incr index
     }
     incr node_count
+    dict lappend level_cells $level ${name}_$node_count
     return [list [clock_buffer [lindex $cells 0] $children [centroid $children] ${name}_$node_count]]
 }
 
@@ -254,7 +256,7 @@ proc column_of {x} {
 # Distribution of each column: north and south halves, their quarters and
 # the taps
 set node_count 0
-set tap_stage {}
+set level_cells [dict create]
 set column_nodes {}
 for {set column 0} {$column < [llength $column_starts]} {incr column} {
     set members {}
@@ -393,9 +395,15 @@ proc balance {names slew_limit} {
     }
 }
 
-# Balance the leaves, gates and macro buffers, then the taps above them
+# Balance the distribution from the column nodes down to the taps, then the
+# leaves, gates and macro buffers below them. Smaller last stages load
+# their taps less, so the taps are balanced once more.
+set levels [lsort -integer [dict keys $level_cells]]
+foreach level $levels {
+    balance [dict get $level_cells $level] $clock_balance_tap_slew
+}
 balance $last_stage $clock_balance_slew
-balance $tap_stage $clock_balance_tap_slew
+balance [dict get $level_cells [lindex $levels end]] $clock_balance_tap_slew
 
 # Read the constraints again, since the mean arrival moved
 flow_read_sdc $flow_mode
