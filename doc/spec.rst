@@ -329,14 +329,41 @@ Clock tree
 ----------
 
 The clock enters at the west edge in the middle of the band and passes the
-clock multiplexer. A buffered trunk runs east along the band's centre line,
-with balanced branches to the four macro columns and the logic regions. The
-farthest sinks are about 3 mm from the clock pin, and nearly all of the delay
-lies in cell stages, so the tree is budgeted by stage to 3.1 ns at the slow
-corner, against the limit of 3.5 ns: the multiplexer, at most two trunk
-stages, one branch buffer, the clock gates and the macro branches on the
-branch taps, and one leaf level under each gate. Skew must stay within 0.6 ns
-at every corner, over every register, clock gate and macro clock pin.
+clock multiplexer. Every register and macro clock pin is then reached through
+the same seven cells: two trunk stages, a column node, a half node, a quarter
+node and a tap, all inverters, and last a leaf buffer, a clock gate or a
+macro buffer. The first trunk stage stands beside the multiplexer and drives
+the band's centre line to the middle of the block, where the second drives
+the two eastern columns. The two western columns hang on the first stage
+behind a pad inverter, which keeps the number of inversions even on every
+path and stands in for most of the second stage's delay. Inverters are used
+because a clkinv_16 at ss takes about 0.12 ns less than a clkbuf_16 on the
+same load, and six such stages lie on every path.
+
+Inside each macro column the loads are split by count into a north and a
+south half, and each half into four quarters. A quarter node drives as many
+taps as its loads need, at about 10 loads a tap. A leaf (clkbuf_16) takes up
+to 28 free registers within a span of 150 um. Each clock gate is cloned for
+every group of up to 10 of its registers within 100 um, so that the gate
+drives its registers directly and gated registers see as many stages as free
+ones. The clones share the enable and the test enable. Each macro clock pin
+has a clkbuf_8 beside it. These sizes keep the clock-pin slew within 150 ps
+at tt.
+
+The tree is then balanced on its own delays, level by level from the column
+nodes down. A cell whose sinks see the clock more than 0.15 ns before the
+latest sink gets the next smaller cell, as long as its sinks stay ahead of
+the latest one and its slew stays within 0.45 ns at ss in the distribution
+and 0.20 ns at the last stage. The balancing only slows early branches, so
+it never adds insertion delay.
+
+The limits are 3.5 ns of insertion delay and 0.6 ns of skew at every corner,
+over every register and macro clock pin. A clock gate's clock pin is a point
+inside the tree, one stage ahead of its registers, and its timing against
+the enable is the gating check, so the clock report lists the gates' arrivals
+apart. The plan's stage budget of 3.1 ns at ss assumed 1.5 mm trunk stages,
+which gave 0.46 ns of slew and twice the stage delay that it assumed, and the
+tree above replaced it (see the design review).
 
 RTL freeze
 ----------

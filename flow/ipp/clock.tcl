@@ -101,18 +101,35 @@ proc bisect {list {share 0.5}} {
     return [list [lrange $sorted 0 [expr {$first - 1}]] [lrange $sorted $first end]]
 }
 
-# Cut sinks into compact groups of at most a given size and span
-proc cluster {list size span} {
+# Estimate the load of a group of sinks: their pin capacitance and a
+# Steiner wire of about the half perimeter, longer for more sinks
+proc group_load {list} {
+    global clock_wire_capacitance pin_capacitance
+    set capacitance 0.0
+    foreach sink $list {
+        set iterm [lindex $sink 5]
+        set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+        if {![dict exists $pin_capacitance $key]} {
+            dict set pin_capacitance $key [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+        }
+        set capacitance [expr {$capacitance + [dict get $pin_capacitance $key]}]
+    }
     set xs [lmap sink $list {lindex $sink 2}]
     set ys [lmap sink $list {lindex $sink 3}]
-    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $list] <= 1 || ([llength $list] <= $size && $extent <= $span)} {
+    set steiner [expr {$half_perimeter * (1.0 + 0.06 * max(0, [llength $list] - 3))}]
+    return [expr {$capacitance + $steiner * $clock_wire_capacitance}]
+}
+
+# Cut sinks into compact groups whose load is within a budget
+proc cluster {list budget} {
+    if {[llength $list] <= 1 || [group_load $list] <= $budget} {
         return [list $list]
     }
     set groups {}
     foreach half [bisect $list] {
-        lappend groups {*}[cluster $half $size $span]
+        lappend groups {*}[cluster $half $budget]
     }
     return $groups
 }
@@ -141,10 +158,10 @@ proc net_registers {net} {
 # Clone a clock gate for each further group of its registers, so that every
 # gate drives a few nearby registers directly. The clones share the enable
 # and the test enable, and equivalence takes them as the same enable.
-proc clone_gate {gate group_size group_span} {
+proc clone_gate {gate budget} {
     global block
     set gate_net [[$gate findITerm GCLK] getNet]
-    set groups [cluster [net_registers $gate_net] $group_size $group_span]
+    set groups [cluster [net_registers $gate_net] $budget]
     set gates [list $gate]
     set index 0
     foreach group $groups {
@@ -201,11 +218,12 @@ proc build_levels {loads fanouts cells name {level 0}} {
 }
 
 # Clone the clock gates, each clone's clock pin a load of the distribution
+set pin_capacitance [dict create]
 set loads {}
 set last_stage {}
 set gate_count 0
 foreach sink [lsearch -all -inline -index 0 $sinks gate] {
-    foreach gate [clone_gate [[lindex $sink 5] getInst] $clock_gate_registers $clock_gate_span] {
+    foreach gate [clone_gate [[lindex $sink 5] getInst] $clock_gate_load] {
         lassign [$gate getLocation] x y
         set clock_pin [$gate findITerm CLK]
         lappend loads [list gate [$clock_pin getName] [flow_um $x] [flow_um $y] [$gate getName] $clock_pin]
@@ -218,7 +236,7 @@ puts "clock: $gate_count clock gates after cloning"
 
 # Free registers in compact leaves
 set leaf_count 0
-foreach group [cluster [lsearch -all -inline -index 0 $sinks register] $clock_leaf_size $clock_leaf_span] {
+foreach group [cluster [lsearch -all -inline -index 0 $sinks register] $clock_leaf_load] {
     lappend loads [clock_buffer $clock_leaf_cell $group [centroid $group] clock_leaf_$leaf_count]
     lappend last_stage clock_leaf_$leaf_count
     incr leaf_count
@@ -344,7 +362,9 @@ proc stage_slew {name} {
 
 # Balance one level of the tree. A cell whose sinks see the clock well
 # before the latest one is given the next smaller cell. One that then
-# passes the latest sink or the slew limit gets its cell back and keeps it.
+# passes the latest sink or the slew limit, or is no later than before,
+# gets its cell back and keeps it. A smaller cell can be faster on a light
+# load, since it loads its own driver less.
 proc balance {names slew_limit} {
     global block clock_balance_rounds clock_balance_margin clock_smaller
     set previous {}
@@ -360,8 +380,10 @@ proc balance {names slew_limit} {
             dict set arrivals $name [stage_arrival $name]
         }
         set restored 0
-        dict for {name master} $previous {
-            if {[dict get $arrivals $name] > $latest || [stage_slew $name] > $slew_limit} {
+        dict for {name change} $previous {
+            lassign $change master before
+            set after [dict get $arrivals $name]
+            if {$after > $latest || $after <= $before || [stage_slew $name] > $slew_limit} {
                 replace_cell $name $master
                 lappend settled $name
                 incr restored
@@ -383,7 +405,7 @@ proc balance {names slew_limit} {
                 if {$arrival < $latest - $clock_balance_margin && $name ni $settled
                         && [dict exists $clock_smaller $master]} {
                     replace_cell $name [dict get $clock_smaller $master]
-                    dict set previous $name $master
+                    dict set previous $name [list $master $arrival]
                 }
             }
         }

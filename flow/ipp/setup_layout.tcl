@@ -17,14 +17,13 @@ set clock_column_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sk
     sky130_fd_sc_hd__clkinv_16}
 set clock_tap_loads 10
 
-# Leaves and gate clones are sized for 150 ps of clock-pin slew at tt. A
-# clkbuf_16 leaf takes 28 registers, and an sdlclkp_4 about 10. Spans are
-# the width and height of a group added.
+# Leaves and gate clones are sized by load, pin capacitance and estimated
+# wire, for about 130 ps of clock-pin slew at tt: 0.110 pF on a clkbuf_16
+# leaf and 0.038 pF on an sdlclkp_4. Wire is taken at 0.2 fF/um.
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
-set clock_leaf_size 28
-set clock_leaf_span 150.0
-set clock_gate_registers 10
-set clock_gate_span 100.0
+set clock_leaf_load 0.110
+set clock_gate_load 0.038
+set clock_wire_capacitance 0.0002
 set clock_macro_leaf_cell sky130_fd_sc_hd__clkbuf_8
 
 # Taps and last stages whose sinks see the clock more than the margin
