@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan of the block was reviewed against the requirements before design
-work began, and a second set of cases was worked through the plan later. Each
+work began, and a second set of cases was worked through the plan later. The
+clock tree, which replaced the planned one after the first routed run, was
+reviewed on its own. Each
 row gives the failing case, its severity, the fix now in the specification
 and the run that covers it. Bench runs are named as the testbench prints them
 (``test=NAME``), and flow runs by their record under ``runs/``.
@@ -89,20 +91,19 @@ First review
    * - R9
      - The clock tree reached 3.5 ns of insertion at the slow corner
      - medium
-     - The tree is budgeted by stage to 3.1 ns, with at most two trunk
-       stages and one leaf level under each gate.
-     - ``runs/clock_tree.rst``: the first tree reaches 3.34 ns on the mean
-       and 3.93 ns on the latest sink at ss, so the budget is missed and the
-       limit is open in the pending list
+     - The plan budgeted the tree by stage to 3.1 ns, with at most two trunk
+       stages and one leaf level under each gate. Built that way, it reached
+       3.93 ns, so it was replaced by the inverter tree of the specification
+       (Clock tree), reviewed below.
+     - ``runs/clock_tree.rst``, ``make clock-report``
    * - R10
      - The cell ceiling of 74,000 lets synthesis hold 111,000 cells, and
        insertion delay and skew have no goal in the sign-off limits
      - medium
      - No change to the limits. ``KERNEL_W`` is chosen at the first
        synthesis to bring the count near 37,000, and an own script measures
-       insertion delay and skew over every sink.
-     - ``runs/kernel_width.rst``; ``make clock-report`` measures insertion
-       delay and skew over every sink at every corner
+       insertion delay and skew over every register and macro clock pin.
+     - ``runs/kernel_width.rst``; ``make clock-report`` at every corner
 
 Second review
 -------------
@@ -168,3 +169,59 @@ Second review
      - For a line buffer, only a write that carries a row of the frame takes
        the injection.
      - ``test=memories``
+
+Clock tree review
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The tree's skew of 0.57 ns at ss was measured on placement estimates,
+       30 ps under the limit, while the first tree's skew rose by 0.26 ns
+       from its estimate to the routed wires
+     - high
+     - Leaves and gate clones are sized by load and the balancing keeps
+       only swaps that delay their branch, which brings the skew to 0.43 ns
+       on the estimates.
+     - ``make clock-report`` on the final database with extracted wires
+       (``runs/clock_tree.rst``)
+   * - C2
+     - A macro branch buffer on 8.6 fF is faster as clkbuf_2 than as
+       clkbuf_4, so the balancing made it earlier while calling it balanced
+     - medium
+     - A smaller cell is kept only where its sinks see the clock later
+       than before.
+     - the clock stage's balancing lines and the macro column of
+       ``make clock-report``
+   * - C3
+     - Ten sdfxtp_1 in two rows 50 um apart met the rule of 10 registers
+       within 100 um but loaded the gate with 49.5 fF (157 ps at tt)
+     - medium
+     - Leaves and clones are formed by estimated load, 0.110 pF on a
+       clkbuf_16 and 0.038 pF on an sdlclkp_4.
+     - sign-off clock-pin slew at tt on the routed block
+   * - C4
+     - Two ECO flops added to the clone that holds the latest sink raise
+       the skew by about 33 ps, and a clone at 136 ps of slew has room for
+       only one
+     - medium
+     - Not built in the base revision. The ECO script must put each new
+       flop on the leaf with the most room and report that leaf's slew and
+       the skew.
+     - the ECO revision's clock checks
+   * - C5
+     - The specification left the gates' clock pins out of the skew while
+       the review and the run record still counted them (0.77 ns)
+     - low
+     - Skew is taken over register and macro clock pins, since a gate's
+       clock pin lies one stage up the tree and is timed by the gating
+       check. The gates' arrivals are printed apart.
+     - ``make clock-report``
+

@@ -337,33 +337,37 @@ the band's centre line to the middle of the block, where the second drives
 the two eastern columns. The two western columns hang on the first stage
 behind a pad inverter, which keeps the number of inversions even on every
 path and stands in for most of the second stage's delay. Inverters are used
-because a clkinv_16 at ss takes about 0.12 ns less than a clkbuf_16 on the
-same load, and six such stages lie on every path.
+because a clkinv_16 at ss takes 0.16 to 0.24 ns less than a clkbuf_16 on the
+same load of 0.1 to 0.3 pF, and six such stages lie on every path.
 
 Inside each macro column the loads are split by count into a north and a
 south half, and each half into four quarters. A quarter node drives as many
-taps as its loads need, at about 10 loads a tap. A leaf (clkbuf_16) takes up
-to 28 free registers within a span of 150 um. Each clock gate is cloned for
-every group of up to 10 of its registers within 100 um, so that the gate
-drives its registers directly and gated registers see as many stages as free
-ones. The clones share the enable and the test enable. Each macro clock pin
-has a clkbuf_8 beside it. These sizes keep the clock-pin slew within 150 ps
-at tt.
+taps as its loads need, at about 10 loads a tap. Free registers are grouped
+under leaves (clkbuf_16), and each clock gate is cloned for every group of
+its registers, so that the gate drives its registers directly and gated
+registers see as many stages as free ones. The clones share the enable and
+the test enable. A group is split until its load, pin capacitance and a
+Steiner estimate of its wire at 0.2 fF/um, is within 0.110 pF for a leaf
+and 0.038 pF for a gate, which gives about 130 ps of clock-pin slew at tt
+against the limit of 150 ps. Each macro clock pin has a clkbuf_8 beside it.
 
 The tree is then balanced on its own delays, level by level from the column
 nodes down. A cell whose sinks see the clock more than 0.15 ns before the
 latest sink gets the next smaller cell, as long as its sinks stay ahead of
 the latest one and its slew stays within 0.45 ns at ss in the distribution
-and 0.20 ns at the last stage. The balancing only slows early branches, so
-it never adds insertion delay.
+and 0.20 ns at the last stage. A smaller cell can be faster on a light load,
+because it loads its own driver less, so a swap is kept only where its sinks
+see the clock later than before. The balancing only slows early branches,
+so it never adds insertion delay.
 
 The limits are 3.5 ns of insertion delay and 0.6 ns of skew at every corner,
 over every register and macro clock pin. A clock gate's clock pin is a point
 inside the tree, one stage ahead of its registers, and its timing against
 the enable is the gating check, so the clock report lists the gates' arrivals
-apart. The plan's stage budget of 3.1 ns at ss assumed 1.5 mm trunk stages,
-which gave 0.46 ns of slew and twice the stage delay that it assumed, and the
-tree above replaced it (see the design review).
+apart. The plan's stage budget of 3.1 ns at ss assumed 1.5 mm trunk stages.
+Built that way, the tree reached 3.93 ns at ss, because each long stage drove
+about 0.3 pF at 0.46 ns of slew and the taps and gates took 0.2 to 0.3 ns
+more than budgeted, so the tree above replaced it (see the design review).
 
 RTL freeze
 ----------
