@@ -108,12 +108,66 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
+# Route the changed nets. The incremental router can stop on a pin that
+# it finds no access point for (DRT-1231), on a cell that the round did not
+# touch, although the first full route reached that pin. Take the wires off
+# every net of that cell and route again, and move the cell by one site if
+# the same pin stops it twice.
+proc route_changed {route_args} {
+    global block
+    set stopped {}
+    for {set attempt 0} {$attempt < 5} {incr attempt} {
+        if {![catch {detailed_route {*}$route_args} message]} {
+            return
+        }
+        set pin [eco_stopping_pin]
+        if {![string match *DRT-1231* $message] || $pin eq ""} {
+            error $message
+        }
+        set inst [$block findInst [lindex [split $pin /] 0]]
+        if {$inst eq "NULL"} {
+            error "eco: no cell for the pin $pin"
+        }
+        puts "eco: no access point on $pin, routing its cell's nets again"
+        if {$pin in $stopped} {
+            lassign [$inst getLocation] x y
+            set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+            $inst setLocation [expr {$x + $site_width}] $y
+            detailed_placement
+        }
+        lappend stopped $pin
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    error "eco: detailed routing stopped five times"
+}
+
+# Find the pin of the last DRT-1231 in this session's log
+proc eco_stopping_pin {} {
+    if {![info exists ::env(ECO_LOG)] || ![file exists $::env(ECO_LOG)]} {
+        return ""
+    }
+    set channel [open $::env(ECO_LOG)]
+    set pin ""
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> found]} {
+            set pin $found
+        }
+    }
+    close $channel
+    return $pin
+}
+
 # Route the changed nets and repair their antennas
 set route_args [list -output_drc $report_dir/$to_stage.drc.rpt -verbose 1]
-detailed_route {*}$route_args
+route_changed $route_args
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas $diode_master -ratio_margin 10
-    detailed_route {*}$route_args
+    route_changed $route_args
 }
 check_antennas -report_file $report_dir/$to_stage.antenna.rpt
 
