@@ -64,11 +64,13 @@ proc centroid {list} {
 
 # Insert one buffer or inverter between the root net and some of its
 # loads, and return its input as a load of the level above. insert_buffer
-# takes no inverter, so the cell and its net are made here.
+# takes no inverter, so the cell and its net are made here. The net must not
+# share the cell's name, or a SPEF reader takes its nodes for the cell's
+# pins and drops its parasitics.
 proc clock_buffer {cell list location name} {
     global root_net block
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {

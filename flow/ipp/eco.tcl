@@ -81,8 +81,30 @@ puts "eco: $output_buffers SRAM outputs buffered"
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin [expr {$hold_margin / 2}] -max_utilization 70
+
+# Legalize only the new and resized cells, the new ones a site apart from
+# the rest, and leave every other cell where it was routed
+set locked {}
+set added {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend added $name
+    } elseif {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 set_placement_padding -masters $tie_master -left 1 -right 1
+if {[llength $added]} {
+    set_placement_padding -instances [get_cells $added] -left 1 -right 1
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $added] cells added"
 
 # Take the wires off every net whose cells were added, moved or resized, so
 # that the router draws them afresh
