@@ -33,6 +33,36 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Balance the clock tree on the extracted wires. Speed up the latest
+# branches first, then slow the early ones from the column nodes and pads
+# down to the taps, then the last stage and the taps again.
+source flow/lib/balance.tcl
+set clock_balance_refresh {}
+set clock_levels [dict create]
+set clock_last {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clock_pad_* $name]} {
+        dict lappend clock_levels 0 $name
+    } elseif {[regexp {^clock_column((?:_[0-9]+)+)$} $name -> path]} {
+        dict lappend clock_levels [expr {[llength [split [string trim $path _] _]] - 2}] $name
+    } elseif {[regexp {^clock_(leaf|macro)_} $name] || [string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+        lappend clock_last $name
+    }
+}
+
+# Hold test_mode and scan_en low meanwhile, since the clock multiplexer's
+# select would otherwise bring the port's delay into the clock arrivals
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set clock_level_list [lsort -integer [dict keys $clock_levels]]
+speed_up [concat {*}[dict values $clock_levels] $clock_last]
+foreach level $clock_level_list {
+    balance [dict get $clock_levels $level] $clock_balance_tap_slew
+}
+balance $clock_last $clock_balance_slew
+balance [dict get $clock_levels [lindex $clock_level_list end]] $clock_balance_tap_slew
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # Start an incremental route, so that the router follows every change
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -start_incremental
@@ -130,58 +160,26 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# Route the changed nets. The incremental router can stop on a pin that
-# it finds no access point for (DRT-1231), on a cell that the round did not
-# touch, although the first full route reached that pin. Take the wires off
-# every net of that cell and route again, and move the cell by one site if
-# the same pin stops it twice.
+# Route the changed nets. The incremental router can stop on a pin that it
+# finds no access point for (DRT-1231), on a cell that the round did not
+# touch, although the full route reached that pin. Then take the wires off
+# every signal net and route the whole block again on the global route's
+# guides, as the full route does.
 proc route_changed {route_args} {
     global block
-    set stopped {}
-    for {set attempt 0} {$attempt < 5} {incr attempt} {
-        if {![catch {detailed_route {*}$route_args} message]} {
-            return
-        }
-        set pin [eco_stopping_pin]
-        if {![string match *DRT-1231* $message] || $pin eq ""} {
-            error $message
-        }
-        set inst [$block findInst [lindex [split $pin /] 0]]
-        if {$inst eq "NULL"} {
-            error "eco: no cell for the pin $pin"
-        }
-        puts "eco: no access point on $pin, routing its cell's nets again"
-        if {$pin in $stopped} {
-            lassign [$inst getLocation] x y
-            set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-            $inst setLocation [expr {$x + $site_width}] $y
-            detailed_placement
-        }
-        lappend stopped $pin
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+    if {![catch {detailed_route {*}$route_args} message]} {
+        return
+    }
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    puts "eco: a pin without access point stopped the incremental route, routing every net again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
-    error "eco: detailed routing stopped five times"
-}
-
-# Find the pin of the last DRT-1231 in this session's log
-proc eco_stopping_pin {} {
-    if {![info exists ::env(ECO_LOG)] || ![file exists $::env(ECO_LOG)]} {
-        return ""
-    }
-    set channel [open $::env(ECO_LOG)]
-    set pin ""
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> found]} {
-            set pin $found
-        }
-    }
-    close $channel
-    return $pin
+    detailed_route {*}$route_args
 }
 
 # Route the changed nets and repair their antennas
