@@ -84,7 +84,7 @@ while {[llength $nets]} {
             lappend tree_pins [$inst findITerm GCLK]
         } elseif {[string match *__diode* $name]} {
             continue
-        } elseif {[regexp {__(clk)?(buf|inv)} $name]} {
+        } elseif {[regexp {__(clkbuf|clkdlybuf|clkinv|buf|inv)} $name]} {
             set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
             lappend nets [$output getNet]
             lappend tree_pins $output
@@ -111,7 +111,7 @@ foreach iterm $tree_pins {
             set kind gate
         } elseif {[string match *__diode* $name]} {
             set kind diode
-        } elseif {![regexp {__(clk)?(buf|inv)} $name] && ![string match $clock_gate_pattern $name]} {
+        } elseif {![regexp {__(clkbuf|clkdlybuf|clkinv|buf|inv)} $name] && ![string match $clock_gate_pattern $name]} {
             set kind register
         }
     }

@@ -27,10 +27,11 @@ set clock_wire_capacitance 0.0002
 set clock_macro_leaf_cell sky130_fd_sc_hd__clkbuf_8
 
 # Taps and last stages whose sinks see the clock more than the margin
-# before the latest sink get the next smaller cell. A last stage keeps its
+# before the latest sink get the next smaller cell, and a leaf past the
+# smallest buffer a clock delay buffer. A last stage keeps its
 # slew under 0.20 ns at ss, which is about 0.13 ns at tt, and a tap under
 # 0.45 ns.
-set clock_balance_rounds 4
+set clock_balance_rounds 8
 set clock_balance_margin 0.15
 set clock_balance_slew 0.20
 set clock_balance_tap_slew 0.45
@@ -38,9 +39,13 @@ set clock_smaller {
     sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
     sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
     sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
+    sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
     sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2
     sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
 }

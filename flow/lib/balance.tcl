@@ -14,7 +14,7 @@ proc stage_arrival {name} {
         if {[string match *__diode* $master]} {
             continue
         }
-        if {[regexp {__(clkbuf|clkinv|sdlclkp)} $master]} {
+        if {[regexp {__(clkbuf|clkdlybuf|clkinv|sdlclkp)} $master]} {
             set latest [expr {max($latest, [stage_arrival [$load getName]])}]
             continue
         }
@@ -41,13 +41,15 @@ proc stage_slew {name} {
 }
 
 # Balance one level of the tree. A cell whose sinks see the clock well
-# before the latest one is given the next smaller cell. One that then
-# passes the latest sink or the slew limit, or is no later than before,
-# gets its cell back and keeps it. A smaller cell can be faster on a light
-# load, since it loads its own driver less.
+# before the latest one steps down its chain of smaller cells, one step a
+# round. A step that passes the latest sink or the slew limit is taken back
+# and the cell stays there. A smaller cell can be faster on a light load,
+# since it loads its own driver less, so a cell that ends no later than it
+# started gets its first cell back.
 proc balance {names slew_limit} {
     global block clock_balance_rounds clock_balance_margin clock_smaller clock_balance_refresh
-    set previous {}
+    set stepped {}
+    set first {}
     set settled {}
     set latest 0.0
     for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
@@ -60,10 +62,8 @@ proc balance {names slew_limit} {
             dict set arrivals $name [stage_arrival $name]
         }
         set restored 0
-        dict for {name change} $previous {
-            lassign $change master before
-            set after [dict get $arrivals $name]
-            if {$after > $latest || $after <= $before || [stage_slew $name] > $slew_limit} {
+        dict for {name master} $stepped {
+            if {[dict get $arrivals $name] > $latest || [stage_slew $name] > $slew_limit} {
                 replace_cell $name $master
                 lappend settled $name
                 incr restored
@@ -72,28 +72,45 @@ proc balance {names slew_limit} {
         if {$restored} {
             eval $clock_balance_refresh
             sta::worst_slack_cmd max
-            foreach name [dict keys $previous] {
+            foreach name [dict keys $stepped] {
                 dict set arrivals $name [stage_arrival $name]
             }
         }
         set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
         set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-        set previous {}
+        set stepped {}
         if {$round < $clock_balance_rounds} {
             dict for {name arrival} $arrivals {
                 set master [[[$block findInst $name] getMaster] getName]
                 if {$arrival < $latest - $clock_balance_margin && $name ni $settled
                         && [dict exists $clock_smaller $master]} {
+                    if {![dict exists $first $name]} {
+                        dict set first $name [list $master $arrival]
+                    }
                     replace_cell $name [dict get $clock_smaller $master]
-                    dict set previous $name [list $master $arrival]
+                    dict set stepped $name $master
                 }
             }
         }
         puts "clock: balance round $round, sinks from [format %.3f $earliest] to [format %.3f $latest] ns,\
-            $restored restored, [dict size $previous] made smaller"
-        if {![dict size $previous]} {
+            $restored taken back, [dict size $stepped] stepped down"
+        if {![dict size $stepped]} {
             break
         }
+    }
+
+    # Give back the first cell where the steps did not delay the branch
+    set given_back 0
+    dict for {name change} $first {
+        lassign $change master arrival
+        if {[dict get $arrivals $name] <= $arrival} {
+            replace_cell $name $master
+            incr given_back
+        }
+    }
+    if {$given_back} {
+        eval $clock_balance_refresh
+        puts "clock: $given_back cells given back their first cell"
     }
 }
 
