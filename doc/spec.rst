@@ -358,7 +358,13 @@ the latest one and its slew stays within 0.45 ns at ss in the distribution
 and 0.20 ns at the last stage. A smaller cell can be faster on a light load,
 because it loads its own driver less, so a swap is kept only where its sinks
 see the clock later than before. The balancing only slows early branches,
-so it never adds insertion delay.
+so it never adds insertion delay. A branch past the smallest buffer gets a
+clock delay buffer (clkdlybuf4s15 to clkdlybuf4s50).
+
+The placement estimate of the wires is not exact, so the ECO stage balances
+the routed tree once more on the extracted wires. It first gives the latest
+branches a larger cell where the estimate chose a smaller one, and then
+slows the early branches as above.
 
 The limits are 3.5 ns of insertion delay and 0.6 ns of skew at every corner,
 over every register and macro clock pin. A clock gate's clock pin is a point

@@ -1,109 +1,94 @@
-Clock tree against the stage budget
-===================================
+Clock tree
+==========
 
-The tree of ``flow/ipp/clock.tcl`` is built by the script from the clock
-multiplexer ``u_clock_mux.u_cell`` on the west edge. A trunk buffer beside
-the multiplexer drives a 1.5 mm wire along the band's centre line to four
-column buffers at the middle of the band. Each column buffer drives the taps
-of its column, one for the north and one for the south half. On each tap hang
-the clock gates, a buffer for each group of up to 240 free registers, and a
-two-stage branch to each macro's ``clk0``. One leaf level of ``clkbuf_16``
-serves groups of 48 free registers or 24 gated ones. The gates are cloned so
-that each one serves at most 64 registers, which gave 34 gates in place of 8.
-The tree builder is not used, since with ``-clk_nets`` it built three to four
-levels under the large gates.
-
-The stage budget at ss is 3.1 ns: multiplexer 0.32, two trunk stages 1.16,
-branch 0.44, gate 0.44 to 0.54 and one leaf level 0.43. The table gives the
-mean and latest arrival at each stage output, measured by
-``scripts/clock_report.py`` on ``4_cts.odb`` with the placement estimate of
-the wires (``--spef ""``).
+The first tree followed the plan's stage budget and missed every clock
+limit. It was replaced by the inverter tree of the specification (Clock
+tree), built by ``flow/ipp/clock.tcl`` and balanced once more by the ECO
+stage on the extracted wires. Insertion is the latest arrival at a register
+or macro clock pin with the 5% late derate, skew is the spread over the same
+pins, and slew is the clock-pin slew of the registers at tt.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage output
-     - ss mean / max (ns)
-     - tt mean / max (ns)
-     - ff mean / max (ns)
-   * - multiplexer
-     - 0.33 / 0.33
-     - 0.16 / 0.16
-     - 0.11 / 0.11
-   * - trunk buffer
-     - 0.81 / 0.81
-     - 0.43 / 0.43
-     - 0.29 / 0.29
-   * - column buffers
-     - 1.66 / 1.70
-     - 0.98 / 1.00
-     - 0.70 / 0.71
-   * - taps
-     - 2.31 / 2.48
-     - 1.40 / 1.50
-     - 1.01 / 1.08
-   * - free-register buffers
-     - 2.78 / 3.09
-     - 1.65 / 1.84
-     - 1.17 / 1.31
-   * - gates (``GCLK``)
-     - 3.07 / 3.37
-     - 1.81 / 1.99
-     - 1.28 / 1.41
-   * - registers
-     - 3.43 / 3.94
-     - 2.04 / 2.32
-     - 1.44 / 1.63
-   * - macro ``clk0``
-     - 3.20 / 3.56
-     - 1.90 / 2.09
-     - 1.35 / 1.46
+   * - Tree and wires
+     - Insertion at ss (ns)
+     - Skew ss / tt / ff (ns)
+     - Clock-pin slew at tt (ps)
+   * - first tree, routed (first sign-off)
+     - 3.929
+     - 1.298 / 0.704 / 0.450
+     - 414
+   * - inverter tree, placement estimate (``4_cts``)
+     - 3.080
+     - 0.438 / 0.293 / 0.233
+     - 143
+   * - inverter tree, routed (``5_route``)
+     - 2.973
+     - 0.688 / 0.402 / 0.277
+     - 140
+   * - the same after the ECO's balancing, before its routing
+     - 2.945
+     - 0.488 / 0.300 / 0.221
+     - 141
+   * - final database after two ECO rounds (``make signoff``)
+     - 2.894
+     - 0.463 / 0.298 / 0.219
+     - 135
 
-The tree misses the budget at ss by 0.33 ns on the mean and by 0.84 ns on
-the latest register. The second trunk stage takes 0.85 ns in place of 0.58,
-because each column buffer drives up to 1.15 mm of wire and two taps, and the
-taps take 0.65 ns because the taps of the convolution's half column carry up
-to 20 gates over 0.7 mm. The gate stage takes 0.76 ns, and the leaves under
-gates whose registers are spread across the multiplier array see up to
-0.65 ns of slew.
+The rows from ``4_cts`` on come from the clean run of ``runs/signoff_clean.rst``,
+measured by ``scripts/clock_report.py`` with the placement estimate or with
+the SPEF of each corner. The row after the ECO's balancing was measured on a
+copy of the routed database with the routed wires, since the ECO routes the
+resized cells' nets again.
 
-Three builds led to this one. The first put the gated and free registers
-under ``clock_tree_synthesis -clk_nets`` and reached 4.52 ns at ss. The
-second built its own leaf level but left each gate whole, and the gate of the
-1,047 product registers reached a slew of 1.45 ns (5.16 ns at ss). Cloning
-the gates and splitting the free registers by groups gave the table above.
-Column buffers at the column centres, fed by one trunk wire across the whole
-band, were tried and were worse (2.20 ns at the column buffers), because that
-wire is 2.65 mm long. Three taps a half column in place of one gained
-0.08 ns on the mean and lost 0.1 ns of skew.
+First tree
+----------
 
-.. list-table::
-   :header-rows: 1
+The first tree had a trunk buffer beside the clock multiplexer driving
+1.5 mm of wire to four column buffers at the middle of the band, taps for
+each half column, gates and free-register buffers on the taps, and one leaf
+level under each. Each long stage drove about 0.3 pF, so its output slew was
+0.46 ns at ss and the stage took 0.5 to 0.7 ns. The leaves drove 24 to 48
+registers spread over up to 1 mm, which gave the 414 ps of clock-pin slew.
+The gates' clock pins arrived a gate and a leaf stage (about 1.2 ns at ss)
+ahead of their registers, and the skew over registers and macros was 1.3 ns.
 
-   * - Build
-     - ss mean (ns)
-     - ss max (ns)
-     - skew at ss, registers and macros (ns)
-   * - tree builder under gates and free-register buffers
-     - 4.10
-     - 4.52
-     - 2.12
-   * - own leaves, gates whole
-     - 4.14
-     - 5.16
-     - 2.68
-   * - own leaves, gates cloned to 64 registers
-     - 3.43
-     - 3.94
-     - 1.04
+Inverter tree
+-------------
 
-With the clock gates counted as sinks, as the limit asks, the skew can't
-meet 0.6 ns at ss with gates on the taps, because a gate's clock pin arrives
-one gate and one leaf stage (about 1.2 ns at ss) ahead of its registers. The
-skew over registers and macros alone is reported beside it.
+Three changes made the difference. Inverters in place of buffers take 0.16
+to 0.24 ns less a stage at ss on the same load. Leaves and gate clones are
+formed by their load rather than by a count (0.110 pF on a clkbuf_16 and
+0.038 pF on an sdlclkp_4), so a leaf never spans a sparse region. And the
+tree is balanced on its own delays: a cell whose sinks see the clock early
+steps down a chain of smaller cells, ending in clock delay buffers, until it
+passes the latest sink or its slew limit.
 
-What to change next: drive the trunk with wider wires (a non-default rule of
-double width) and one repeater, so that the second trunk stage carries less
-than 0.2 pF; place the registers of each cloned gate together, so that a leaf
-covers less than 100 um; and hang the gates one stage deeper than the free
-registers' buffers, so that gated and free registers arrive together.
+The routed tree read 0.25 ns more skew than its placement estimate, because
+the western column, which holds only 171 registers, came out 0.35 ns early
+on the routed trunk. The earliest register was a leaf of one register on a
+tap of three::
+
+    clock_trunk_0        clkinv_16  0.798 ns
+    clock_pad_0          clkinv_4   1.120
+    clock_column_0_19    clkinv_8   1.426
+    clock_column_0_1_18  clkinv_16  1.800
+    ...
+    clock_leaf_10        clkbuf_16  2.277   (one register)
+
+Two faults in the balancing kept that leaf early. A clkbuf_8 on one
+register is faster than a clkbuf_16, because it loads its tap less, so the
+first step was taken back and the leaf kept its cell. The balancing now
+steps on down the chain and gives the first cell back only if no step
+delayed the branch. The ECO stage also gives the latest branches a larger
+cell where the placement estimate chose a smaller one. Together these took
+the routed skew at ss from 0.688 to 0.488 ns.
+
+A clock net that carried its cell's name lost all its parasitics in
+OpenSTA's SPEF reader, which took the net's nodes for the cell's pins
+(STA-1652), and the routed tree then read 1 ns short at ss. Each net now
+takes the name of its cell with ``_clock`` added.
+
+Not checked: the tree was built and balanced with the slow and fast corners
+only, and the typical figures come from the clock report.

@@ -14,3 +14,8 @@ global route with SRAM pin buffers,global route,0.014,0,0.102,0,,2690274,route.r
 first routed run,GDS,0.185,0,0.031,0,0,2690499,route.rst
 first sign-off,sign-off,-2.449,-3630,0.031,0,442,2690499,signoff.rst
 ECO on the routed database,sign-off,-3.159,-4308,0.055,0,0,2693782,signoff.rst
+clean run placement,detailed placement,0.957,0,-3.009,,,2677025,signoff_clean.rst
+inverter clock tree on the clean run's placement,clock tree,0.042,0,0.090,,,2694325,clock_tree.rst
+clean run global route,global route,0.026,0,0.105,0,,2701507,signoff_clean.rst
+clean run after two ECO rounds,GDS,0.354,0,0.051,0,0,2701699,signoff_clean.rst
+clean make signoff,sign-off,0.340,0,-0.648,0,0,2701699,signoff_clean.rst
