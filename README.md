@@ -30,7 +30,7 @@ named.
 | Hold, func, ff_n40C_1v95, 0.05 ns uncertainty | 0 ns | WNS +0.070 ns | `runs/signoff_clean.rst` |
 | Setup and recovery in shift and capture, ss (25 MHz scan clock) | 0 ns | +25.770 ns | `runs/signoff_clean.rst` |
 | Hold and removal in shift and capture, ss / ff | 0 ns | **-0.648 / -0.186 ns** at the reset synchronizer, pending | `runs/signoff_clean.rst` |
-| Setup at the first placement | -0.60 ns or better | +0.957 ns | `runs/signoff_clean.rst` |
+| Setup at the first placement | -0.60 ns or better | +0.957 ns | `runs/runs.csv` (clean run placement) |
 | Clock insertion delay, registers and macros, ss | 3.5 ns | 2.894 ns | `make clock-report` |
 | Clock skew, registers and macros, ss / tt / ff | 0.6 ns | 0.463 / 0.298 / 0.219 ns | `make clock-report` |
 | Clock-pin slew at tt (sign-off) | 150 ps | 134.7 ps | `runs/signoff_clean.rst` |
