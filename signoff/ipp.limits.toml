@@ -99,3 +99,9 @@ min = 1000
 [[goal]]
 figure = "bench_max_bin_latency_excess_clks"
 max = 19
+
+# Outline, fixed at RTL freeze: the frozen netlist's cells and the eight
+# macros at 45% starting utilization, 1.6:1, give a die of 3,049.8 x 1,906.7 um.
+[[goal]]
+figure = "die_area_um2"
+max = 5816000
