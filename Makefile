@@ -197,13 +197,14 @@ test-model:
 	python3 -m pytest -q tests
 
 
-.PHONY: cts route_global route eco final layout-image congestion-map spef clock-report clock-report-bad views signoff
+.PHONY: cts route_global route eco final layout-image congestion-map spef clock-report clock-report-bad views signoff \
+	record
 
 # Clock tree, timing repair after it
 cts: $(BUILD)/4_cts.odb
 
 $(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb FORCE
-	@$(STAMP) $@ -- $(BUILD)/3_place.odb flow/ipp/clock.tcl $(SDC_FILES) $(LAYOUT_COMMON)
+	@$(STAMP) $@ -- $(BUILD)/3_place.odb flow/ipp/clock.tcl flow/lib/balance.tcl $(SDC_FILES) $(LAYOUT_COMMON)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(OPENROAD) -log $(BUILD)/4_cts.log flow/ipp/clock.tcl
@@ -316,13 +317,12 @@ $(BUILD)/views_out/ipp_%.lib: $(BUILD)/6_final_%.spef $(BUILD)/6_final.gds flow/
 
 # Whole sign-off from a clean build: signoff's checks in every mode, then the
 # project's own checks. An own check that fails must stand in signoff/pending
-# under its make target's name.
-OWN_CHECKS = clock-report check-floorplan $(if $(wildcard scripts/scan_shift.py),scan-shift) \
-	$(if $(wildcard scripts/four_state.py),four-state)
+# under its make target's name. The figures are compared with runs/signoff.csv.
+OWN_CHECKS = clock-report check-floorplan scan-shift four-state
 
 signoff: $(BUILD)/6_final.gds $(SPEF)
 	@failed=""; \
-	taskset -c $(CORES) signoff run signoff/ipp.toml -j $(THREADS) --record || failed=" signoff"; \
+	taskset -c $(CORES) signoff run signoff/ipp.toml -j $(THREADS) || failed=" signoff"; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: running make $$check"; \
 		if $(MAKE) --no-print-directory $$check; then \
@@ -334,6 +334,11 @@ signoff: $(BUILD)/6_final.gds $(SPEF)
 		fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed and not pending:$$failed"; exit 1; fi
+
+# Write the figures of a whole sign-off run to runs/signoff.csv, once for
+# the run that the README quotes
+record: $(BUILD)/6_final.gds $(SPEF)
+	taskset -c $(CORES) signoff run signoff/ipp.toml -j $(THREADS) --record
 
 # Layout picture of the final GDS
 layout-image: $(BUILD)/6_final.gds
