@@ -32,6 +32,12 @@ COEF_BASE = 0x40
 
 REPLICATE, MIRROR, ZERO = 0, 1, 2
 
+# Revisions. In eco1 an uncorrectable line-buffer word takes the words of the
+# first usable buffer in its row of this table.
+BASE, ECO1 = "base", "eco1"
+REVISIONS = (BASE, ECO1)
+ECO1_NEIGHBOURS = ((LB1,), (LB0, LB2), (LB1, LB3), (LB2,))
+
 # Trailer layout
 TRAILER_WORDS = 21
 LINE_LENGTH, FRAMING, PACKET, DROPPED = range(4)
@@ -275,28 +281,51 @@ def correct_columns(values, settings, offset_words, gain_words, counts):
 
 
 # A row reaches the window through the input (path -1) or through buffers 0 to k
-# (path k). An uncorrectable word flags its pixels from the buffer that returned
+# (path k). An uncorrectable word changes its pixels from the buffer that returned
 # it on, so each window row takes its value and flag from its own path. Buffer
 # k at row counter r is written with row r-k, and that word is read and counted
-# at row counter r+1.
+# at row counter r+1, together with the other three buffers' words of that pair.
 class LineBuffers:
-    def __init__(self, values, flags, injections, counts):
+    def __init__(self, values, flags, injections, counts, revision=BASE):
         self.values = values
         self.flags = flags
         self.altered = {}
         self.cache = {}
-        for buffer, counter, pair, mask in sorted(injections,
-                                                  key=lambda item: (item[1] - item[0], item[0])):
-            row = counter - buffer
-            even, even_flag = self.pixel(row, 2 * pair, buffer - 1)
-            odd, odd_flag = self.pixel(row, 2 * pair + 1, buffer - 1)
-            stored = encode(pack_pixels(even, even_flag, odd, odd_flag)) ^ mask
-            data, status = decode(stored)
-            tally(counts, buffer, status)
-            if status == UNCORRECTABLE:
-                raw = stored & DATA_MASK
-                self.altered[(buffer, row, pair)] = ((raw & 0xFFF, True),
-                                                     ((raw >> 13) & 0xFFF, True))
+        height = len(values)
+        reads = {}
+        for injection in injections:
+            reads.setdefault(injection[1] + 1, []).append(injection)
+
+        for counter in sorted(reads):
+            # Decode every injected word of this read first, so that a neighbour's
+            # own error is known before any replacement is chosen.
+            bad = {}
+            for buffer, _, pair, mask in sorted(reads[counter]):
+                row = counter - 1 - buffer
+                even, even_flag = self.pixel(row, 2 * pair, buffer - 1)
+                odd, odd_flag = self.pixel(row, 2 * pair + 1, buffer - 1)
+                stored = encode(pack_pixels(even, even_flag, odd, odd_flag)) ^ mask
+                data, status = decode(stored)
+                tally(counts, buffer, status)
+                if status == UNCORRECTABLE:
+                    raw = stored & DATA_MASK
+                    bad[(buffer, row, pair)] = ((raw & 0xFFF, True), ((raw >> 13) & 0xFFF, True))
+
+            # Choose each bad word's pixels before any of them is stored
+            changes = {}
+            for (buffer, row, pair), stored_pixels in bad.items():
+                changes[(buffer, row, pair)] = stored_pixels
+                if revision != ECO1:
+                    continue
+                for neighbour in ECO1_NEIGHBOURS[buffer]:
+                    neighbour_row = counter - 1 - neighbour
+                    in_frame = neighbour < counter <= height + neighbour
+                    if in_frame and (neighbour, neighbour_row, pair) not in bad:
+                        changes[(buffer, row, pair)] = (
+                            self.pixel(neighbour_row, 2 * pair, neighbour),
+                            self.pixel(neighbour_row, 2 * pair + 1, neighbour))
+                        break
+            self.altered.update(changes)
             self.cache.clear()
 
     def pixel(self, row, column, path):
@@ -418,12 +447,13 @@ def select_output(settings, values, flags, sources):
 
 
 def process_frame(settings, pixels, defect_words=(), defect_length=0,
-                  offset_words=None, gain_words=None, lb_injections=(), bin_injections=()):
+                  offset_words=None, gain_words=None, lb_injections=(), bin_injections=(),
+                  revision=BASE):
     counts = [[0, 0] for _ in MEMORIES]
     matched = read_defects(defect_words, defect_length, settings.width, settings.height, counts)
     values = substitute_defects(pixels, matched, settings.width)
     values, flags = correct_columns(values, settings, offset_words, gain_words, counts)
-    buffers = LineBuffers(values, flags, lb_injections, counts)
+    buffers = LineBuffers(values, flags, lb_injections, counts, revision)
     outputs, out_flags = convolve(settings, buffers)
     sources = None
     if settings.binning:
@@ -510,8 +540,11 @@ class Frame:
 
 
 class Model:
-    def __init__(self, kernel_w=KERNEL_W):
+    def __init__(self, kernel_w=KERNEL_W, revision=BASE):
+        if revision not in REVISIONS:
+            raise ValueError("unknown revision %r" % revision)
         self.kernel_w = kernel_w
+        self.revision = revision
         self.offset_words = [None] * WORDS
         self.gain_words = [None] * WORDS
         self.defect_words = [None] * WORDS
@@ -703,7 +736,7 @@ class Model:
         self.take_injection(before)
         words, counts = process_frame(frame.settings, frame.pixels, frame.defect_words,
                                       frame.defect_length, frame.offset_words, frame.gain_words,
-                                      frame.lb_injections, frame.bin_injections)
+                                      frame.lb_injections, frame.bin_injections, self.revision)
         measure = 0
         if frame.back_to_back:
             if frame.settings.full_view():
@@ -750,7 +783,7 @@ class Model:
             pixels = [[fill if value is None else value for value in row] for row in frame.pixels]
             words, _ = process_frame(frame.settings, pixels, frame.defect_words,
                                      frame.defect_length, frame.offset_words, frame.gain_words,
-                                     frame.lb_injections, frame.bin_injections)
+                                     frame.lb_injections, frame.bin_injections, self.revision)
             results.append([(data, int(user) | (int(last) << 1), 0)
                             for data, user, last, _ in words])
         common = 0

@@ -558,3 +558,133 @@ def test_defect_list_after_the_last_pixel_belongs_to_the_next_frame():
     expected, _ = run(lambda st: build(st, m.TIMING_MARGIN - 5))
     assert trailers(expected)[0][13:15] == [0, 0]
     assert trailers(expected)[1][13:15] == [0, 1]
+
+
+# Revision eco1: line-buffer substitution
+
+def double(first, second):
+    return (1 << first) | (1 << second)
+
+
+def tap_kernel(row, kernel_w=5):
+    # One coefficient of 1 at the centre column of a kernel row
+    return [(m.COEF_BASE + 8 * r + c, int(r == row and c == (kernel_w - 1) // 2))
+            for r in range(5) for c in range(kernel_w)]
+
+
+def grid(words, width):
+    values = [(data & 0xFFF, data >> 12 == m.TYPE_FLAGGED) for data, _, _, _ in words]
+    return [values[start:start + width] for start in range(0, len(values), width)]
+
+
+def eco_frame(injections, tap_row, border=m.MIRROR, height=8, pixels=None, revision=m.ECO1):
+    rng = random.Random(tap_row * 100 + height)
+    if pixels is None:
+        pixels = [[rng.randrange(4096) for _ in range(16)] for _ in range(height)]
+    frame_settings = settings(16, height, [(m.CONTROL, border)] + tap_kernel(tap_row))
+    words, counts = m.process_frame(frame_settings, pixels, lb_injections=injections,
+                                    revision=revision)
+    return pixels, grid(words, 16), counts
+
+
+def test_base_is_the_default_revision():
+    assert m.Model().revision == m.BASE
+    with pytest.raises(ValueError):
+        m.Model(revision="eco2")
+
+
+@pytest.mark.parametrize("buffer", [1, 2, 3])
+def test_eco1_replaces_a_bad_word_at_the_top_with_row_1(buffer):
+    # Buffer k is written with row 0 at r = k and read at r = k+1, where output row
+    # k-1 takes it through kernel row 3-k, and its first neighbour holds row 1.
+    pixels, out, counts = eco_frame([(buffer, buffer, 3, double(5, 20))], 3 - buffer)
+    assert out[buffer - 1][6:8] == [(pixels[1][6], False), (pixels[1][7], False)]
+    assert counts[buffer] == [0, 1]
+    _, base, base_counts = eco_frame([(buffer, buffer, 3, double(5, 20))], 3 - buffer,
+                                     revision=m.BASE)
+    assert base[buffer - 1][6][1] and base[buffer - 1][7][1]
+    assert base_counts == counts
+
+
+def test_eco1_passes_u_lb0_flagged_at_the_top():
+    # At r = 1 u_lb1 holds no row of the frame, so the stored pixels go on flagged.
+    injection = [(0, 0, 2, double(1, 14))]
+    pixels, out, _ = eco_frame(injection, 2)
+    _, base, _ = eco_frame(injection, 2, revision=m.BASE)
+    assert out == base
+    assert out[0][4:6] == [(pixels[0][4] ^ 2, True), (pixels[0][5] ^ 2, True)]
+
+
+def test_eco1_keeps_the_replacement_down_the_chain():
+    # Row 0 replaced in u_lb1 reaches outputs 1 and 2 through u_lb2 and u_lb3 unflagged,
+    # while output 0 mirrors row 1 from the input and takes row 0's replacement at the centre.
+    pixels, out, _ = eco_frame([(1, 1, 4, double(0, 12))], 2)
+    assert out[0][8:10] == [(pixels[1][8], False), (pixels[1][9], False)]
+    for tap_row, output in ((1, 1), (0, 2)):
+        pixels, out, _ = eco_frame([(1, 1, 4, double(0, 12))], tap_row)
+        assert out[output][8:10] == [(pixels[1][8], False), (pixels[1][9], False)]
+
+
+def test_eco1_corrects_a_single_error_without_replacing():
+    injection = [(2, 2, 5, 1 << 7)]
+    pixels, out, counts = eco_frame(injection, 1)
+    assert out[1][10:12] == [(pixels[0][10], False), (pixels[0][11], False)]
+    assert counts[2] == [1, 0]
+
+
+@pytest.mark.parametrize("buffer, source", [(1, 2), (2, 1), (3, 2)])
+def test_eco1_neighbours_at_row_h_plus_one(buffer, source):
+    # Writes at r = H are read at r = H+1 for output row H-1, where u_lb0 holds the
+    # filler of row H, so u_lb1 takes u_lb2 (row H-2), u_lb2 takes u_lb1 (row H-1)
+    # and u_lb3 takes u_lb2.
+    height = 8
+    pixels, out, _ = eco_frame([(buffer, height, 6, double(3, 29))], 3 - buffer,
+                               border=m.ZERO, height=height)
+    row = height - source
+    assert out[height - 1][12:14] == [(pixels[row][12], False), (pixels[row][13], False)]
+
+
+def test_eco1_replacement_carries_the_neighbours_flags():
+    pixels = [[100 + 16 * y + x for x in range(16)] for y in range(8)]
+    flags = [[x == 7 for x in range(16)] for _ in range(8)]
+    counts = [[0, 0] for _ in range(8)]
+    buffers = m.LineBuffers(pixels, flags, [(1, 1, 3, double(2, 30))], counts, m.ECO1)
+    values, row_flags = buffers.row(0, 1)
+    assert values[6:8] == pixels[1][6:8]
+    assert row_flags[6:8] == [False, True]
+    assert buffers.row(0, 0) == (pixels[0], flags[0])
+
+
+def bad_pair(buffers, read_counter, pair=2):
+    return [(buffer, read_counter - 1, pair, double(4, 9)) for buffer in buffers]
+
+
+def line_buffers(injections, height=8):
+    pixels = [[1000 + 16 * y + x for x in range(16)] for y in range(height)]
+    flags = [[False] * 16 for _ in range(height)]
+    counts = [[0, 0] for _ in range(8)]
+    return pixels, m.LineBuffers(pixels, flags, injections, counts, m.ECO1), counts
+
+
+def test_eco1_skips_a_neighbour_with_its_own_bad_word():
+    # The ports cannot make two bad words in one read, so these call the line buffers directly.
+    pixels, buffers, counts = line_buffers(bad_pair((0, 1), 5))
+    assert buffers.row(3, 1)[0][4:6] == pixels[2][4:6]
+    assert buffers.row(4, 0)[1][4:6] == [True, True]
+    assert counts[0] == counts[1] == [0, 1]
+
+
+def test_eco1_takes_only_the_outer_neighbours_when_u_lb1_and_u_lb2_are_bad():
+    pixels, buffers, _ = line_buffers(bad_pair((1, 2), 5))
+    assert buffers.row(3, 1)[0][4:6] == pixels[4][4:6]
+    assert buffers.row(2, 2)[0][4:6] == pixels[1][4:6]
+    assert not any(buffers.row(3, 1)[1]) and not any(buffers.row(2, 2)[1])
+
+
+@pytest.mark.parametrize("bad, buffer, row", [((0, 1, 2), 1, 3), ((1, 2, 3), 2, 2)])
+def test_eco1_passes_flagged_with_both_neighbours_bad(bad, buffer, row):
+    pixels, buffers, _ = line_buffers(bad_pair(bad, 5))
+    values, flags = buffers.row(row, buffer)
+    assert flags[4:6] == [True, True]
+    assert values[4:6] == [pixels[row][4] ^ double(4, 9), pixels[row][5]]
+
