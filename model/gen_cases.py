@@ -178,6 +178,15 @@ def random_kernel(rng, kernel_w, low=-64, high=96):
     return [[rng.randint(low, high) for _ in range(kernel_w)] for _ in range(5)]
 
 
+def balanced_kernel(rng, kernel_w, shift=6):
+    # Signed taps whose sum is 2^shift, so that most outputs stay off the clamp and a
+    # wrong row in any kernel row shows in the value.
+    kernel = random_kernel(rng, kernel_w, -8, 12)
+    centre = (kernel_w - 1) // 2
+    kernel[2][centre] += (1 << shift) - sum(map(sum, kernel))
+    return kernel
+
+
 def wide_kernel(rng, kernel_w):
     # Full 10-bit coefficients, so that the clamp is reached at both ends.
     return [[rng.choice((-512, 511, rng.randint(-512, 511))) for _ in range(kernel_w)]
@@ -918,10 +927,184 @@ def run_sequence(st, rng, kw):
     st.settle()
 
 
+def run_eco_double(st, rng, kw):
+    width, height = 16, 8
+    st.registers(geometry(width, height, control(m.MIRROR), shift=6)
+                 + kernel_writes(balanced_kernel(rng, kw), kw))
+    st.ready()
+    st.frame(image(rng, width, height))
+
+    # Put a double error into each buffer at the frame top
+    plans = [(m.LB0, 3, (26, 30), m.MIRROR), (m.LB0, 0, (4, 19), m.REPLICATE),
+             (m.LB1, 0, (3, 17), m.REPLICATE), (m.LB1, 5, (12, 25), m.MIRROR),
+             (m.LB1, 7, (28, 31), m.ZERO), (m.LB2, 4, (0, 24), m.MIRROR),
+             (m.LB2, 7, (13, 29), m.REPLICATE), (m.LB2, 0, (11, 12), m.ZERO),
+             (m.LB3, 2, (27, 31), m.REPLICATE), (m.LB3, 6, (10, 23), m.MIRROR),
+             (m.LB3, 0, (1, 30), m.ZERO)]
+    for memory, address, bits, border in plans:
+        st.settle()
+        st.inject(memory, address, *bits)
+        st.registers([(m.CONTROL, control(border))]
+                     + kernel_writes(balanced_kernel(rng, kw), kw))
+        st.ready()
+        st.frame(image(rng, width, height))
+
+    # Correct a single error in each buffer, which replaces nothing
+    for memory, address, bit in ((m.LB0, 1, 12), (m.LB1, 6, 30), (m.LB2, 2, 25), (m.LB3, 7, 0)):
+        st.settle()
+        st.inject(memory, address, bit)
+        st.ready()
+        st.frame(image(rng, width, height))
+
+    # Replace from a neighbour whose pixels the offset table flagged
+    offsets = [rng.randint(-50, 50) for _ in range(width)]
+    gains = [rng.randint(0x700, 0x900) for _ in range(width)]
+    st.settle()
+    st.inject(m.COL_OFFSET, 5, 3, 9)
+    st.table(m.KIND_OFFSETS, offsets)
+    st.table(m.KIND_GAINS, gains)
+    st.inject(m.LB1, 5, 2, 14)
+    st.registers([(m.CONTROL, control(m.MIRROR, correction=True))])
+    st.ready()
+    st.frame(image(rng, width, height))
+    for memory, address, bits in ((m.LB3, 5, (9, 21)), (m.LB2, 4, (16, 29))):
+        st.settle()
+        st.inject(memory, address, *bits)
+        st.ready()
+        st.frame(image(rng, width, height))
+    st.settle()
+    st.registers([(m.CONTROL, control(m.MIRROR))])
+
+    # Leave odd gaps between lines, then within lines too, so that writes meet reads
+    between = (0, 1, 3, 5, 7, 1, 3, 5)
+    gap_plans = [(m.LB1, 2, (5, 6), lambda row, column: between[row] if column == 0 else 0),
+                 (m.LB2, 3, (20, 30), lambda row, column: between[row] if column == 0 else 0),
+                 (m.LB3, 1, (7, 18), lambda row, column: (1, 3)[(row + column) % 2]
+                  if column % 3 == 1 or (column == 0 and row) else 0),
+                 (m.LB1, 6, (0, 31), lambda row, column: (1, 3)[(row + column) % 2]
+                  if column % 3 == 1 or (column == 0 and row) else 0),
+                 (m.LB0, 4, (15, 27), lambda row, column: 1 if column % 2 else 0)]
+    for memory, address, bits, gaps in gap_plans:
+        st.settle()
+        st.inject(memory, address, *bits)
+        st.ready()
+        st.frame(image(rng, width, height), idle=gaps)
+
+    # Keep the figures with a bad word in the frame: bins, then the full view, lines back to back
+    st.settle()
+    st.inject(m.LB2, 6, 2, 8)
+    st.registers([(m.CONTROL, control(m.REPLICATE, binning=True))])
+    st.ready()
+    st.frame(image(rng, width, height))
+    st.settle()
+    st.inject(m.LB1, 1, 19, 24)
+    st.registers([(m.CONTROL, control(m.MIRROR))])
+    st.ready()
+    st.frame(image(rng, width, height))
+
+    # Hit one buffer twice in a frame, at the top and at r = H, then the same word of
+    # two neighbouring buffers. The crop keeps the files small.
+    wide = 112
+    st.settle()
+    st.registers(geometry(wide, height, control(m.MIRROR), shift=6, crop=(40, 71, 0, 1023))
+                 + kernel_writes(balanced_kernel(rng, kw), kw))
+    for (top, top_word, top_bits), (closing, closing_word, closing_bits) in (
+            ((m.LB2, 24, (3, 15)), (m.LB2, 30, (8, 22))),
+            ((m.LB1, 29, (6, 20)), (m.LB2, 29, (9, 27))),
+            ((m.LB3, 27, (14, 31)), (m.LB2, 27, (1, 2)))):
+        st.settle()
+        st.inject(top, top_word, *top_bits)
+        st.ready()
+        st.frame(image(rng, wide, height, "scene"))
+        st.after_last_pixel(1)
+        st.inject(closing, closing_word, *closing_bits)
+    st.settle()
+    reset_tail(st, rng, kw)
+
+
+def run_eco_neighbours(st, rng, kw):
+    width, height = 16, 8
+    st.registers(geometry(width, height, control(m.MIRROR), shift=6)
+                 + kernel_writes(balanced_kernel(rng, kw), kw))
+
+    # Take u_lb0 for u_lb1 and u_lb1 for u_lb2 at the frame top, on the same word
+    for address, bits, border in ((3, (6, 19), m.MIRROR), (0, (2, 28), m.REPLICATE),
+                                  (7, (12, 13), m.ZERO)):
+        for memory in (m.LB1, m.LB2):
+            st.settle()
+            st.inject(memory, address, *bits)
+            st.registers([(m.CONTROL, control(border))]
+                         + kernel_writes(balanced_kernel(rng, kw), kw))
+            st.ready()
+            st.frame(image(rng, width, height))
+
+    # Arm after the last pixel for the writes at r = H, read at r = H+1. u_lb0 then
+    # holds the filler of row H, so u_lb1 falls back to u_lb2, while u_lb2 takes
+    # u_lb1 and u_lb3 takes u_lb2. Words 26 to 33 of a 112-pixel line keep 48 clocks
+    # between the arming and every write of the word.
+    wide = 112
+    plans = [(8, m.MIRROR, m.LB1, 28, (4, 17)), (8, m.MIRROR, m.LB2, 28, (4, 17)),
+             (8, m.MIRROR, m.LB3, 28, (4, 17)), (9, m.REPLICATE, m.LB1, 31, (26, 27)),
+             (12, m.ZERO, m.LB1, 26, (0, 13)), (12, m.ZERO, m.LB2, 33, (12, 25)),
+             (10, m.REPLICATE, m.LB3, 32, (5, 30)), (8, m.ZERO, m.LB1, 30, (7, 8))]
+    for number, (height, border, memory, address, bits) in enumerate(plans):
+        first = max(2 * address - 8, 0)
+        st.settle()
+        st.registers(geometry(wide, height, control(border), shift=6,
+                              crop=(first, first + 15, height - 4, 1023))
+                     + kernel_writes(balanced_kernel(rng, kw), kw))
+        st.ready()
+        gaps = None
+        if number % 2:
+            gaps = lambda row, column: (1, 3)[(row + column) % 2] if column % 5 == 2 else 0
+        st.frame(image(rng, wide, height, "scene"), idle=gaps)
+        st.after_last_pixel(1)
+        st.inject(memory, address, *bits)
+
+    # Fall back to a neighbour whose pixels the gain table flagged
+    offsets = [rng.randint(-50, 50) for _ in range(wide)]
+    gains = [rng.randint(0x700, 0x900) for _ in range(wide)]
+    st.settle()
+    st.table(m.KIND_OFFSETS, offsets)
+    st.inject(m.COL_GAIN, 29, 5, 18)
+    st.table(m.KIND_GAINS, gains)
+    st.registers(geometry(wide, 8, control(m.MIRROR, correction=True), shift=6,
+                          crop=(48, 67, 4, 1023)))
+    for memory in (m.LB1, m.LB2):
+        st.settle()
+        st.ready()
+        st.frame(image(rng, wide, 8, "scene"))
+        st.after_last_pixel(1)
+        st.inject(memory, 29, 10, 24)
+
+    # Keep the figures with a fallback in the frame: bins, then the full view
+    st.settle()
+    st.registers(geometry(wide, 8, control(m.REPLICATE, binning=True), shift=6)
+                 + kernel_writes(balanced_kernel(rng, kw), kw))
+    st.ready()
+    st.frame(image(rng, wide, 8, "scene"))
+    st.after_last_pixel(1)
+    st.inject(m.LB1, 32, 3, 4)
+    st.settle()
+    st.registers([(m.CONTROL, control(m.MIRROR))])
+    st.ready()
+    st.frame(image(rng, wide, 8, "scene"))
+    st.after_last_pixel(1)
+    st.inject(m.LB1, 27, 21, 22)
+    st.settle()
+    reset_tail(st, rng, kw)
+
+
 RUNS = [("workload", run_workload), ("borders", run_borders), ("defects", run_defects),
         ("tables", run_tables), ("memories", run_memories), ("row500", run_row500),
         ("protocol", run_protocol), ("gaps", run_gaps), ("reset", run_reset),
         ("stride", run_stride), ("sequence", run_sequence)]
+
+# eco1 writes the base runs whose expectations change and its own runs. The model's
+# tests check that every other base run expects the same words in both revisions.
+ECO1_RUNS = [("memories", run_memories), ("sequence", run_sequence),
+             ("eco_double", run_eco_double), ("eco_neighbours", run_eco_neighbours)]
+MEASURED_RUNS = ("workload", "eco_double", "eco_neighbours")
 
 
 # Files
@@ -968,12 +1151,12 @@ def summarize(expected):
     return frames, trailers
 
 
-def generate(name, build, kernel_w, out_dir, command):
+def generate(name, build, kernel_w, out_dir, command, revision=m.BASE):
     rng = random.Random(name)
     stimulus = Stimulus()
     build(stimulus, rng, kernel_w)
     stimulus.end()
-    model = m.Model(kernel_w)
+    model = m.Model(kernel_w, revision)
     expected = model.run(stimulus.records)
     header = "# generated by %s; do not edit" % command
     with open(os.path.join(out_dir, name + ".stim"), "w") as handle:
@@ -983,8 +1166,8 @@ def generate(name, build, kernel_w, out_dir, command):
     with open(os.path.join(out_dir, name + ".expect"), "w") as handle:
         handle.write(header + "\n")
         handle.write("# kernel_w %d\n" % kernel_w)
-        # Only the workload's frames give the throughput figure.
-        lines = expected_lines(expected, name == "workload")
+        # Only these runs' frames give the throughput figure.
+        lines = expected_lines(expected, name in MEASURED_RUNS)
         handle.writelines(line + "\n" for line in lines)
     frames, trailers = summarize(expected)
     print("%-9s %6d clocks, %2d frames, %d dropped" % (name, stimulus.edge, frames,
@@ -1008,17 +1191,26 @@ def main():
     parser.add_argument("--kernel-width", type=int, default=m.KERNEL_W, choices=range(3, 8))
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--only", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--revision", default=m.BASE, choices=m.REVISIONS,
+                        help="expect this revision's output; eco1 writes to tests/cases/eco1")
     args = parser.parse_args()
 
     command = "python3 model/gen_cases.py"
     if args.kernel_width != m.KERNEL_W:
         command += " --kernel-width %d" % args.kernel_width
-    os.makedirs(args.out, exist_ok=True)
+    runs = RUNS
+    out = args.out
+    if args.revision != m.BASE:
+        command += " --revision %s" % args.revision
+        runs = ECO1_RUNS
+        if out == parser.get_default("out"):
+            out = os.path.join(out, args.revision)
+    os.makedirs(out, exist_ok=True)
     total = 0
-    for name, build in RUNS:
+    for name, build in runs:
         if args.only and name not in args.only:
             continue
-        total += generate(name, build, args.kernel_width, args.out, command)
+        total += generate(name, build, args.kernel_width, out, command, args.revision)
     print("total %d clocks" % total)
 
 

@@ -688,3 +688,26 @@ def test_eco1_passes_flagged_with_both_neighbours_bad(bad, buffer, row):
     assert flags[4:6] == [True, True]
     assert values[4:6] == [pixels[row][4] ^ double(4, 9), pixels[row][5]]
 
+
+def test_eco1_counts_match_the_base_in_every_eco1_run():
+    from gen_cases import ECO1_RUNS, Stimulus as Runs
+
+    for name, build in ECO1_RUNS:
+        stimulus = Runs()
+        build(stimulus, random.Random(name), 5)
+        stimulus.end()
+        base = m.Model(5, m.BASE).run(stimulus.records)
+        eco1 = m.Model(5, m.ECO1).run(stimulus.records)
+        assert trailers(base) == trailers(eco1), name
+
+
+def test_base_runs_outside_the_eco1_list_expect_the_same_words():
+    from gen_cases import ECO1_RUNS, RUNS
+
+    listed = {name for name, _ in ECO1_RUNS}
+    for name, build in RUNS:
+        stimulus = Stimulus()
+        build(stimulus, random.Random(name), 5)
+        stimulus.end()
+        same = m.Model(5, m.BASE).run(stimulus.records) == m.Model(5, m.ECO1).run(stimulus.records)
+        assert same or name in listed, "%s expects other words in eco1 but is not in ECO1_RUNS" % name
