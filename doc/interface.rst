@@ -11,6 +11,11 @@ document gives what you can see at the ports, fully enough to build a
 testbench and a reference model from. The implementation is described in the
 specification.
 
+The block has two revisions. The base revision is built from the frozen RTL,
+and the functional revision eco1 from a patch to it. They differ only in the
+pixels of a line-buffer word with an uncorrectable error (see Memory errors),
+and everything else in this document holds for both.
+
 Ports
 -----
 
@@ -405,7 +410,10 @@ The block counts each read in which it decodes a word, as follows.
        H+1 of the window; buffer k returns row r-k-1 while the window
        takes row r, and its word is counted only when that row lies in the
        frame (k < r <= H+k)
-     - both pixels of the word are flagged, with the value bits as stored
+     - base: both pixels of the word are flagged, with the value bits as
+       stored; eco1: both pixels are replaced by the same columns of the
+       adjacent line, or flagged as in the base revision when no
+       neighbouring buffer has a usable word
    * - ``u_col_offset``, ``u_col_gain``
      - one read for each column pair of each row, while ``CONTROL[7]`` is set
      - both pixels of the column pair pass uncorrected and flagged
@@ -432,6 +440,21 @@ an error in a line buffer is counted once, when that word is read, but a
 flag set there stays with its pixels for the rest of the frame. Note that a
 pixel is flagged only in the rows of the window that came through the
 flagged word.
+
+In eco1 the word that buffer k returns at row counter r holds row
+y = r-k-1, and its neighbours hold rows y-1 (buffer k+1) and y+1
+(buffer k-1) at the same columns. An uncorrectable word is replaced by a
+neighbour's word in the order that the specification fixes (ECO provision).
+A neighbour is usable when its row lies in the frame by the rule above and
+its own word has no uncorrectable error, so the filler of rows H and H+1 is
+never used. The two replaced pixels take the neighbour's values and flags,
+so they are unflagged unless the neighbour's pixels were flagged. Like a
+flag in the base revision, the replacement stays with its pixels for the
+rest of the frame. The window rows that reach row y through the input and
+buffers 0 to k-1 have its stored pixels, and those that come through
+buffers k to 3 have the replacement. The counts are the same in both
+revisions, so the bad word is still counted as uncorrectable in its own
+buffer's trailer count.
 
 Error injection
 ---------------

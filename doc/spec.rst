@@ -230,17 +230,23 @@ sides of the macro is observable and controllable.
 ECO provision
 -------------
 
-A later functional revision replaces the two pixels of a line-buffer word
-with an uncorrectable error by the same columns of the adjacent line, which
-the neighbouring buffer returns in the same clock. The substitution sits in
-the gather stage, which feeds both the window and the write-back, so one set
-of multiplexers covers both. The base revision already registers each
-buffer's uncorrectable bit and row-in-frame bit at the gather stage, keeps
-2 ns of setup slack on the gather paths, and keeps placement room around the
-line-buffer decoders.
+The revision eco1 is the block's one functional ECO. It replaces the two
+pixels of a line-buffer word with an uncorrectable error by the same two
+columns of the adjacent line, which the neighbouring buffer returns in the
+same clock. The base revision passes such pixels flagged. Both revisions have
+the same ports, registers, counts and output timing, and they differ only in
+the pixels that an uncorrectable line-buffer word gives to the window and to
+the write-back. eco1 is built from a patch to a copy of the RTL (see RTL
+freeze).
 
-The neighbour that supplies the replacement is fixed as follows, so that the
-patch and the model cannot choose differently.
+Substitution
+~~~~~~~~~~~~
+
+At row counter r, for column pair p, buffer k returns row r-k-1 at word p,
+and all four buffers are read in the same clock. Only a word whose
+row-in-frame bit is set (k < r <= H+k) takes part, either as a bad word or
+as a replacement. A word with an uncorrectable error is replaced from the
+first usable neighbour in this order.
 
 .. list-table::
    :header-rows: 1
@@ -256,12 +262,82 @@ patch and the model cannot choose differently.
    * - ``u_lb3``
      - ``u_lb2``
 
-A neighbour is usable when its row-in-frame bit is set and its word has no
-uncorrectable error. With no usable neighbour the pixels pass flagged, as in
-the base revision. Because the row-in-frame bit stops at k < r <= H+k, the
-filler of rows H and H+1 is never usable, so it can never enter an output
-unflagged. This takes about 156 two-input multiplexers and their select
-gates, within the 300 cells allowed.
+A neighbour is usable when its row-in-frame bit is set and its own word has
+no uncorrectable error. A corrected single-bit error leaves it usable. The
+replacement is the neighbour's decoded word as a whole, that is both 13-bit
+pixels with their value and flag bits. The replaced pixels therefore carry
+the flags of the neighbour's pixels and are unflagged unless those pixels
+were already flagged. The stored value bits of the bad word are dropped. A
+neighbour with an uncorrectable word is never used, even where it has a
+usable neighbour itself, so when ``u_lb1`` and ``u_lb2`` are both
+uncorrectable, ``u_lb1`` can only take ``u_lb0`` and ``u_lb2`` only
+``u_lb3``.
+
+With no usable neighbour, both pixels pass flagged with their value bits as
+stored, as in the base revision.
+
+For a bad word of row y = r-k-1, a replacement from buffer k+1 is row y-1
+and one from buffer k-1 is row y+1, in both cases with the pixels that were
+written into the neighbour, including any replacement made earlier in the
+chain.
+
+Window and write-back
+~~~~~~~~~~~~~~~~~~~~~
+
+The window and the write-back chain both take the word after the
+substitution. The window row that buffer k supplies holds the replacement,
+and so does every border row that replicates or mirrors it. Buffer k+1 is
+written with the replacement (for k < 3) with fresh check bits, so the
+replaced pixels keep it for the rest of the frame. Row y therefore reaches
+the window with its stored pixels through the input and buffers 0 to k-1,
+and with the replacement through buffers k to 3. An unreplaced bad word
+moves down the chain flagged, as in the base revision.
+
+Gaps between or within lines make no difference. The four words of a column
+pair are always read in one clock, and a write that meets a read is held for
+a clock with the word after the substitution.
+
+Counts
+~~~~~~
+
+The bad word is counted once, when it is read, in the uncorrectable count of
+its own buffer in the trailer, whether or not it is replaced. The
+neighbour's read is counted in its own buffer's counts as in the base
+revision, and the replacement adds no count. Every trailer count is the same
+in both revisions.
+
+Row-in-frame rule and injection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the row-in-frame bit stops at k < r <= H+k, the filler of rows H and
+H+1 is never usable, so it can never enter an output unflagged. At r = H+1
+``u_lb0`` returns the filler of row H, so a bad word in ``u_lb1`` then takes
+``u_lb2`` (row H-2). At the top of the frame the lower bound applies in the
+same way. At r = 1 ``u_lb1`` holds no row of the frame, so a bad word in
+``u_lb0`` passes flagged, and at r = 2 a bad word in ``u_lb1`` can only take
+``u_lb0``.
+
+The injection registers act as in the base revision. A double-bit injection
+into buffer k at word p, applied to its write at row counter r
+(k <= r <= H-1+k and r <= H), makes that word uncorrectable when it is read
+at r+1 with row r-k, and the rules above then decide its replacement. A
+single-bit injection is corrected and replaces nothing. The four words that
+are read together were written together in one clock, and an injection
+alters one memory's word, so two uncorrectable words in one read cannot be
+made through the ports. A testbench must alter the stored words to show a
+neighbour with an uncorrectable error of its own.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The base revision already registers each buffer's uncorrectable bit and
+row-in-frame bit at the gather stage, keeps 2 ns of setup slack on the
+gather paths, and keeps placement room around the line-buffer decoders. The
+multiplexers of eco1 sit between the gather registers and both the border
+select and the write-back data, so no register is added or renamed. Each
+buffer needs 26 two-input multiplexers for its word, and ``u_lb1`` and
+``u_lb2`` another 26 each to pick between their two neighbours, which gives
+about 156 multiplexers and their select gates, within the 300 cells allowed.
 
 Floorplan and power grid
 ------------------------
