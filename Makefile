@@ -343,3 +343,35 @@ layout-image: $(BUILD)/6_final.gds
 congestion-map: $(BUILD)/5_1_grt.odb
 	MAP_PNG=runs/ipp_congestion.png QT_QPA_PLATFORM=offscreen taskset -c $(SIDE_CORES) \
 		openroad -no_init -no_splash -threads 4 -gui scripts/congestion_map.tcl
+
+
+# Functional ECO eco1: a patched copy of the frozen RTL, and its synthesis
+.PHONY: eco1-rtl eco1-lint eco1-synth
+ECO1 = build/ipp_eco1
+ECO1_PATCH = eco/ipp_eco1.patch
+ECO1_DESIGN = design_eco1.json
+
+eco1-rtl: $(ECO1)/rtl.patched
+
+$(ECO1)/rtl.stamp: FORCE
+	@$(STAMP) $@ -- $(ECO1_PATCH) $(wildcard rtl/*)
+
+$(ECO1)/rtl.patched: $(ECO1)/rtl.stamp
+	rm -rf $(ECO1)/rtl $@
+	cp -r rtl $(ECO1)/rtl
+	patch -d $(ECO1) -p1 --fuzz=0 --no-backup-if-mismatch < $(ECO1_PATCH)
+	touch $@
+
+# Lint against the kit's cell and macro models
+ECO1_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v \
+	$(SRAM_KIT)/verilog/$(SRAM).v
+
+eco1-lint: eco1-rtl
+	taskset -c $(CORES) verilator --lint-only --timescale 1ns/1ps --top-module ipp \
+		$(addprefix -v ,$(ECO1_MODELS)) $(ECO1)/rtl/*.sv
+	$(YOSYS) -p "read_verilog -lib $(ECO1_MODELS); read_slang -D SYNTHESIS --top ipp $(ECO1)/rtl/*.sv; \
+		hierarchy -check -top ipp"
+	@echo "eco1-lint: Verilator and read_slang passed"
+
+eco1-synth: eco1-rtl
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO1_DESIGN) BUILD=$(ECO1)
