@@ -339,6 +339,19 @@ buffer needs 26 two-input multiplexers for its word, and ``u_lb1`` and
 ``u_lb2`` another 26 each to pick between their two neighbours, which gives
 about 156 multiplexers and their select gates, within the 300 cells allowed.
 
+Nothing in the base revision reads the row-in-frame bit of ``u_lb3``, so
+synthesis removes its flop. eco1 rebuilds that bit from the bit of ``u_lb2``
+and the border select's row-3 flag (``gather_top_second``), because the two
+bits differ only at r = 3. This keeps the patch free of new flops.
+
+The registers whose inputs change are the window's newest column, the
+write-hold registers of buffers 1 to 3, and the write-data registers of
+``u_lb1`` to ``u_lb3``. Their fan-in cones also hold the border select and
+the encoders of the three buffers, so the cell count above holds only when
+the layout ECO inserts the multiplexers between the gather registers and
+their existing loads. Copying the re-synthesized cones would move several
+times as many cells.
+
 Floorplan and power grid
 ------------------------
 
