@@ -666,6 +666,15 @@ def line_buffers(injections, height=8):
     return pixels, m.LineBuffers(pixels, flags, injections, counts, m.ECO1), counts
 
 
+@pytest.mark.parametrize("buffer", [1, 2])
+def test_eco1_takes_the_row_below_first_in_mid_frame(buffer):
+    # At r = 5 both neighbours of u_lb1 and u_lb2 are usable, which the ports never
+    # give, so the order of the table shows only here.
+    pixels, buffers, _ = line_buffers(bad_pair((buffer,), 5))
+    row = 4 - buffer
+    assert buffers.row(row, buffer)[0][4:6] == pixels[row + 1][4:6]
+
+
 def test_eco1_skips_a_neighbour_with_its_own_bad_word():
     # The ports cannot make two bad words in one read, so these call the line buffers directly.
     pixels, buffers, counts = line_buffers(bad_pair((0, 1), 5))
@@ -681,9 +690,11 @@ def test_eco1_takes_only_the_outer_neighbours_when_u_lb1_and_u_lb2_are_bad():
     assert not any(buffers.row(3, 1)[1]) and not any(buffers.row(2, 2)[1])
 
 
-@pytest.mark.parametrize("bad, buffer, row", [((0, 1, 2), 1, 3), ((1, 2, 3), 2, 2)])
-def test_eco1_passes_flagged_with_both_neighbours_bad(bad, buffer, row):
-    pixels, buffers, _ = line_buffers(bad_pair(bad, 5))
+# At r = 3 u_lb3 holds no row of the frame, so u_lb2 has no second neighbour there.
+@pytest.mark.parametrize("bad, buffer, row, read", [((0, 1, 2), 1, 3, 5), ((1, 2, 3), 2, 2, 5),
+                                                    ((1, 2), 2, 0, 3)])
+def test_eco1_passes_flagged_with_both_neighbours_bad(bad, buffer, row, read):
+    pixels, buffers, _ = line_buffers(bad_pair(bad, read))
     values, flags = buffers.row(row, buffer)
     assert flags[4:6] == [True, True]
     assert values[4:6] == [pixels[row][4] ^ double(4, 9), pixels[row][5]]
