@@ -308,11 +308,57 @@ clock-report-bad: $(SPEF)
 		echo "clock-report-bad: the report failed as it must"; \
 	fi
 
-# Hand-off views, one corner a session
-views: $(foreach corner,$(CORNERS),$(BUILD)/views_out/ipp_$(corner).lib)
+# Hand-off views of one revision, from its final database. The ECO revision
+# sets BUILD and HANDOFF_STAGE and gets the same views in its own folder.
+HANDOFF_STAGE ?= 6_final
+HANDOFF_FINAL = $(BUILD)/$(HANDOFF_STAGE)
+HANDOFF_DIR = $(BUILD)/handoff
+MODES = func shift capture
+HANDOFF_VIEWS = $(HANDOFF_DIR)/ipp.gds $(HANDOFF_DIR)/ipp.lef $(HANDOFF_DIR)/ipp.v \
+	$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/ipp_$(corner).lib $(HANDOFF_DIR)/ipp_$(corner).spef) \
+	$(foreach mode,$(MODES),$(HANDOFF_DIR)/ipp_$(mode).sdc)
+HANDOFF_SESSION = HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) taskset -c $(SIDE_CORES) \
+	openroad -exit -no_init -threads 1
 
-$(BUILD)/views_out/ipp_%.lib: $(BUILD)/6_final_%.spef $(BUILD)/6_final.gds flow/ipp/handoff.tcl
-	HANDOFF_CORNER=$* taskset -c $(SIDE_CORES) openroad -exit -no_init -log $(BUILD)/views_$*.log flow/ipp/handoff.tcl
+views: $(HANDOFF_VIEWS)
+	@echo "views: $(HANDOFF_DIR) holds the views of $(HANDOFF_FINAL)"
+
+$(HANDOFF_DIR)/ipp.gds: $(HANDOFF_FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/ipp_%.spef: $(HANDOFF_FINAL)_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/ipp.lef $(HANDOFF_DIR)/ipp.v &: $(HANDOFF_FINAL).odb flow/ipp/handoff.tcl
+	$(HANDOFF_SESSION) -log $(BUILD)/handoff_abstract.log flow/ipp/handoff.tcl
+
+# Each mode's constraints with the port budgets resolved on the routed block
+$(HANDOFF_DIR)/ipp_%.sdc: $(HANDOFF_FINAL).odb $(HANDOFF_FINAL)_ss.spef $(HANDOFF_FINAL)_ff.spef $(VIEWS) \
+		flow/ipp/handoff_sdc.tcl $(SDC_FILES)
+	HANDOFF_MODE=$* $(HANDOFF_SESSION) -log $(BUILD)/handoff_sdc_$*.log flow/ipp/handoff_sdc.tcl
+
+# Liberty, each corner in a session of its own
+$(HANDOFF_DIR)/ipp_%.lib: $(HANDOFF_FINAL).odb $(HANDOFF_FINAL)_%.spef $(VIEWS) flow/ipp/handoff_liberty.tcl \
+		$(SDC_FILES)
+	HANDOFF_CORNER=$* $(HANDOFF_SESSION) -log $(BUILD)/handoff_lib_$*.log flow/ipp/handoff_liberty.tcl
+
+# A final database of another name gets its parasitics and GDS here
+ifneq ($(HANDOFF_STAGE),6_final)
+.PRECIOUS: $(HANDOFF_FINAL)_%.spef
+
+$(HANDOFF_FINAL)_%.spef: $(HANDOFF_FINAL).odb flow/ipp/extract.tcl
+	EXTRACT_STAGE=$(HANDOFF_STAGE) EXTRACT_RULES=$(RCX_RULES_$*) EXTRACT_SPEF=$@ taskset -c $(SIDE_CORES) \
+		openroad -exit -no_init -log $(HANDOFF_FINAL)_$*.rcx.log flow/ipp/extract.tcl
+
+$(BUILD)/%.gds: $(BUILD)/%.def $(KLAYOUT_TECH) flow/lib/stream.py
+	rm -f $@
+	klayout -zz -rd design_name=ipp -rd in_def=$< \
+		-rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd tech_file=$(KLAYOUT_TECH) \
+		-rd out_file=$@ -r flow/lib/stream.py > $(BUILD)/$*_gds.log 2>&1 \
+		|| { cat $(BUILD)/$*_gds.log; exit 1; }
+endif
 
 # Whole sign-off from a clean build: signoff's checks in every mode, then the
 # project's own checks. An own check that fails must stand in signoff/pending
