@@ -310,6 +310,7 @@ clock-report-bad: $(SPEF)
 
 # Hand-off views of one revision, from its final database. The ECO revision
 # sets BUILD and HANDOFF_STAGE and gets the same views in its own folder.
+.PHONY: check-views check-views-bad
 HANDOFF_STAGE ?= 6_final
 HANDOFF_FINAL = $(BUILD)/$(HANDOFF_STAGE)
 HANDOFF_DIR = $(BUILD)/handoff
@@ -359,6 +360,46 @@ $(BUILD)/%.gds: $(BUILD)/%.def $(KLAYOUT_TECH) flow/lib/stream.py
 		-rd out_file=$@ -r flow/lib/stream.py > $(BUILD)/$*_gds.log 2>&1 \
 		|| { cat $(BUILD)/$*_gds.log; exit 1; }
 endif
+
+# Read the views back: the LEF in OpenROAD, and each corner's Liberty in an
+# OpenSTA session of its own, each corner faster than the one before
+CHECK_LEF = taskset -c $(SIDE_CORES) openroad -exit -no_init -threads 1 scripts/check_lef.tcl
+CHECK_LIBERTY = taskset -c $(SIDE_CORES) sta -no_init -exit scripts/check_liberty.tcl
+CHECK_LIBERTY_CORNERS = slower=""; \
+	for corner in $(CORNERS); do \
+		CHECK_VIEWS_DIR=$(1) CHECK_CORNER=$$corner CHECK_FIGURES=$(2)/liberty_$$corner.txt \
+			CHECK_SLOWER="$$slower" $(CHECK_LIBERTY) || exit 1; \
+		slower="$$corner $(2)/liberty_$$corner.txt"; \
+	done
+
+check-views: $(HANDOFF_VIEWS)
+	@mkdir -p $(CHECK_DIR)/views
+	CHECK_VIEWS_DIR=$(HANDOFF_DIR) $(CHECK_LEF)
+	@$(call CHECK_LIBERTY_CORNERS,$(HANDOFF_DIR),$(CHECK_DIR)/views)
+
+# Show that the check fails on a LEF without its power pin and on a fast
+# Liberty that carries the slow corner's delays
+VIEWS_BAD_DIR = $(CHECK_DIR)/views_bad
+
+check-views-bad: $(HANDOFF_VIEWS)
+	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
+	@cp $(HANDOFF_DIR)/ipp.v $(HANDOFF_DIR)/ipp_ss.lib $(HANDOFF_DIR)/ipp_tt.lib $(VIEWS_BAD_DIR)/
+	@sed '/^  PIN VDD$$/,/^  END VDD$$/d' $(HANDOFF_DIR)/ipp.lef > $(VIEWS_BAD_DIR)/ipp.lef
+	@sed 's/^library (ipp_ss)/library (ipp_ff)/' $(HANDOFF_DIR)/ipp_ss.lib > $(VIEWS_BAD_DIR)/ipp_ff.lib
+	@CHECK_VIEWS_DIR=$(VIEWS_BAD_DIR) $(CHECK_LEF) > $(VIEWS_BAD_DIR)/lef.log 2>&1; status=$$?; \
+	cat $(VIEWS_BAD_DIR)/lef.log; \
+	if [ $$status -ne 0 ] && grep -q "FAIL VDD is a pin" $(VIEWS_BAD_DIR)/lef.log; then \
+		echo "check-views-bad: the LEF check failed as it must"; \
+	else \
+		echo "check-views-bad: the LEF check passed a LEF without VDD"; exit 1; \
+	fi
+	@($(call CHECK_LIBERTY_CORNERS,$(VIEWS_BAD_DIR),$(VIEWS_BAD_DIR))) > $(VIEWS_BAD_DIR)/liberty.log 2>&1; status=$$?; \
+	cat $(VIEWS_BAD_DIR)/liberty.log; \
+	if [ $$status -ne 0 ] && grep -q "FAIL latest clock to output: ff .* is faster than tt" $(VIEWS_BAD_DIR)/liberty.log; then \
+		echo "check-views-bad: the Liberty check failed as it must"; \
+	else \
+		echo "check-views-bad: the Liberty check passed a fast view with slow delays"; exit 1; \
+	fi
 
 # Whole sign-off from a clean build: signoff's checks in every mode, then the
 # project's own checks. An own check that fails must stand in signoff/pending
