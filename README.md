@@ -13,6 +13,10 @@ frame reports the memory and protocol errors.
 
 ![Routed layout of ipp](runs/ipp_layout.png)
 
+The routed layout from `make layout-image`: the SRAM macros in grey, the logic
+cells in blue, and the signal wiring on met1 and met2 in green, met3 in orange
+and met4 in red. Fill, taps and the power grid are left out.
+
 The block is **not signed off**. `make signoff` from a clean checkout gives
 SIGNOFF OPEN: every check passes but two, scan-mode removal at the reset
 synchronizer's three flops and the slew and load of one buffer that the ECO
