@@ -15,8 +15,8 @@ proc check {condition message} {
     }
 }
 
-# Read this corner's model alone. In a session with several corners, OpenSTA
-# takes the clock insertion of every corner from the first model read.
+# Read this corner's model alone. With an ideal clock and several corners
+# loaded, OpenSTA took all corners' clock insertion from the first model read.
 read_liberty $view_dir/ipp_$corner.lib
 set cell [get_lib_cells ipp_$corner/ipp]
 if {$cell eq ""} {

@@ -1,0 +1,377 @@
+Tegu-IPP integration
+====================
+
+The chip places the block ``ipp`` twice, once for each focal-plane output.
+Each copy is a hard macro of 3,049.80 by 1,906.72 um in sky130hd. Its signal
+pins lie on the west, east and south edges, its signal wiring stays on met1
+to met4, and its supply comes in on met5 straps that your grid feeds at the
+west and east edges. This guide tells you how to place and connect it. What
+the ports do is given in the interface document (Tegu-IPP interface), and
+how the block is built in the specification (Tegu-IPP specification).
+
+Unless another run is named, the figures come from ``make signoff`` in a
+clean checkout at commit b6a843e, as recorded in the run record Sign-off from
+a clean checkout (``runs/signoff_clean.rst``). The release run will refresh
+them. Pin positions and Liberty figures come from ``make views`` and
+``make check-views`` at commit 30a1d20, on the final database of that same
+clean run.
+
+Placement
+---------
+
+The abstract (``ipp.lef``) has obstructions on met1 to met5 over the whole
+block, so your router must not cross it on any metal. The met5 straps are the
+block's supply pins and are placed at fixed heights above the block's origin
+(see Power), so your met5 grid has to line up with them in whichever
+orientation you place each copy.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position (um from the block's origin)
+   * - West
+     - ``scan_clk``, ``clk``
+     - met3
+     - y = 952.34 and 954.38, beside the clock multiplexer
+   * - West
+     - ``s_axis_tdata[15:0]``, ``s_axis_tlast``, ``s_axis_tuser``,
+       ``s_axis_tvalid``, ``rst_n``
+     - met3
+     - y = 974.78 to 1,013.54
+   * - East
+     - ``m_axis_tdata[15:0]``, ``m_axis_tlast``, ``m_axis_tuser``,
+       ``m_axis_tvalid``
+     - met3
+     - y = 933.98 to 970.70
+   * - South
+     - ``scan_in[7:0]``, ``test_mode``, ``scan_en``, ``scan_out[7:0]``
+     - met2
+     - x = 1,492.01 to 1,535.71, between ``u_col_gain`` and ``u_lb2``
+
+Each port has a buffer inside the block. The block was closed with each
+input driven by a ``sky130_fd_sc_hd__buf_4`` and each output loaded with
+30 fF.
+
+Timing budgets
+--------------
+
+The budgets are the time that the block leaves to the logic and wires
+outside it. They count from the clock edge at the mean arrival of the
+block's registers and are the same at all corners, apart from the
+adjustment for the neighbours' clock trees described under Clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Outside the block, latest
+     - Outside the block, earliest
+   * - ``s_axis_*`` (from the detector interface)
+     - ``func``
+     - 5.4 ns after the edge
+     - 0.0 ns
+   * - ``m_axis_*`` (to the compressor)
+     - ``func``
+     - 4.8 ns before the next edge
+     - 0.0 ns
+   * - ``scan_clk``, ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - ``func`` (idle)
+     - 5.4 ns in, 4.8 ns out
+     - 0.0 ns
+   * - ``rst_n``
+     - ``func``
+     - 5.4 ns after the edge, and at most 12.0 ns to the reset synchronizer
+     - no hold check
+   * - every port, ``rst_n`` included
+     - ``shift``, ``capture``
+     - 8.0 ns in and out, on the 40.0 ns scan clock
+     - 0.0 ns
+
+Clocks
+------
+
+``clk`` is the pixel clock of 12.0 ns (83.3 MHz), and ``scan_clk`` is the
+scan clock of 40.0 ns, asynchronous to ``clk``. Both enter at the middle of
+the west edge and meet at the block's clock multiplexer, where ``test_mode``
+selects one of them. The block's tree reaches each register and macro clock
+pin through seven cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, latest (ns)
+     - Mean arrival at the registers (ns)
+     - Skew (ns)
+   * - ss_100C_1v60
+     - 2.894
+     - 2.605
+     - 0.463
+   * - tt_025C_1v80
+     - 1.629
+     - 1.467
+     - 0.298
+   * - ff_n40C_1v95
+     - 1.106
+     - 0.991
+     - 0.219
+
+The latest insertion and the skew come from the project's clock report, and
+the mean arrival is the one that the sign-off's functional constraints
+measured.
+
+Both neighbours balance their trees to 3.5 ns at ss, and the stream budgets
+assume it. Their insertion is taken as 3.5 ns at ss, 2.45 ns at tt and
+1.925 ns at ff, because their trees are built of cell stages like this one.
+The block's mean arrival is earlier, so its functional constraints take the
+difference out of its budgets. An input may then arrive 5.4 + 0.90 = 6.30 ns
+after the block's edge at ss, and an output must hold for 0.93 ns after the
+block's edge at ff, since the compressor's edge comes that much later. The
+block met both.
+
+For this to hold, you must bring ``clk`` to the clock pins of both copies and
+of both neighbours with the same delay from the chip's clock source. Do not
+add delay in front of the block's ``clk`` to match the neighbours, because
+the constraints have already counted the difference. If a neighbour's tree
+comes out at other than 3.5 ns, time the stream interfaces again at the top
+with the hand-off Liberty.
+
+Reset
+-----
+
+``rst_n`` is active low and is asserted asynchronously. It must stay low for
+at least two periods of ``clk``, and ``clk`` must run during that time. The
+output stream is idle (``m_axis_tvalid`` low) from the clock in which
+``rst_n`` falls. The release passes the block's two-flop synchronizer, so the
+first input word that the block takes is the one on the third rising edge of
+``clk`` after ``rst_n`` rises, or on the fourth when ``rst_n`` rises less
+than 1 ns before an edge. Reset does not clear the memories.
+
+Test mode and scan
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - ``clk``
+     - 0
+     - 0
+   * - ``shift``
+     - ``scan_clk``
+     - 1
+     - 1
+   * - ``capture``
+     - ``scan_clk``
+     - 1
+     - 0
+
+``test_mode`` must only change while both clocks are stopped. It selects
+``scan_clk``, takes ``rst_n`` past the reset synchronizer straight to every
+flop, and deselects the eight SRAMs, whose wrappers then load their capture
+registers from their write data registers. The memories themselves are not
+tested through the chains.
+
+The block holds eight chains, from ``scan_in[i]`` to ``scan_out[i]``, over
+its 4,971 flops. Seven chains hold 622 flops and the last 617, so a load
+takes 622 cycles of ``scan_clk`` (24.9 us at 40 ns).
+
+Note that ``scan_out`` is not constant in functional mode. Each
+``scan_out[i]`` is driven by a ``buf_4`` from the last flop of its chain, so
+it follows that flop's functional state while the block runs. Keep
+``test_mode`` and ``scan_en`` low in functional operation, and drive
+``scan_in`` to a fixed level.
+
+In both scan modes the reset synchronizer's three flops miss removal by
+0.648 ns at ss (0.297 ns at tt, 0.186 ns at ff), because ``rst_n`` reaches
+them through one buffer while ``scan_clk`` arrives 2.8 ns after the tester's
+edge. Until the fix (a delay cell on that branch) is in, your test program
+must release ``rst_n`` at least 0.65 ns after the ``scan_clk`` edge at the
+block's pins, not at the edge that the 0.0 ns budget allows.
+
+Power
+-----
+
+Each net has one met5 strap in every 27.2 um, running east to west across the
+whole block. The straps are 4.8 um wide over the two macro rows and 1.6 um
+over the band between them, because each macro row draws 32 mW from its four
+SRAMs. The pins of the abstract are these straps with their ends at the west
+and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps over the south row (centre y, um)
+     - Straps over the band (centre y, um)
+     - Straps over the north row (centre y, um)
+   * - ``VDD``
+     - 15, from 35.55 to 416.35
+     - 38, from 456.96 to 1,463.36
+     - 15, from 1,503.97 to 1,884.77
+   * - ``VSS``
+     - 15, from 21.95 to 402.75
+     - 38, from 443.36 to 1,449.76
+     - 15, from 1,490.37 to 1,871.17
+
+Your met5 grid must meet every strap at both its west and its east end. The
+block's IR analysis is fed at those 136 points for each net and nowhere
+else, so a strap that you feed at one end only, or not at all, voids the
+figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - Static IR drop on ``VDD``
+     - 1% (the block's half of the chip's 2%)
+     - 0.225% (4.06 mV)
+   * - Static IR drop on ``VSS``
+     - 1%
+     - 0.223% (4.02 mV)
+   * - Power on the workload (``test=workload``, ``func``, tt, 12.0 ns)
+     - none
+     - 121.3 mW, of which 82.6 mW in the SRAMs and 12.8 mW in the clock
+
+At 1.8 V the workload draws about 67 mA per copy.
+
+What rests on the SRAM model
+----------------------------
+
+The SRAM macro has a Liberty at tt (1.8 V, 25 C) only. The block is timed at
+ss and ff with that view and a derate of 10% each way on the macro, so
+every path through an SRAM is an estimate at those corners. The power above,
+and the IR drop with each SRAM taken at 8 mW, rest on the same view. The
+drivers of the SRAM address and control pins were repaired to 0.10 ns of
+transition instead of the 0.04 ns that the Liberty asks, which no kit cell
+meets. The stream ports are registered at the block's edge, so no arc of the
+hand-off Liberty passes through an SRAM.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of one revision into ``$(BUILD)/handoff``
+from its final database, and ``make check-views`` reads them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``ipp.gds``
+     - the layout, with the cells and the SRAM macros
+   * - ``ipp.lef``
+     - outline, signal pins, ``VDD`` and ``VSS`` pins with their met5 straps,
+       obstructions on met1 to met5
+   * - ``ipp.v``
+     - the final netlist, without fill and taps
+   * - ``ipp_ss.lib``, ``ipp_tt.lib``, ``ipp_ff.lib``
+     - timing model of the functional mode at each corner
+   * - ``ipp_ss.spef``, ``ipp_tt.spef``, ``ipp_ff.spef``
+     - parasitics extracted with the maximum, nominal and minimum rules
+   * - ``ipp_func.sdc``, ``ipp_shift.sdc``, ``ipp_capture.sdc``
+     - the constraints of each mode, with every value resolved on the routed
+       block
+
+Each Liberty file was written in an OpenROAD session with only its corner
+loaded, from the functional constraints without the port driving cell,
+because the chip adds its drivers. The block's insertion delay is in the
+clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``, so you must
+propagate the clocks at the top. With an ideal clock, OpenSTA takes that
+insertion out of the clock to output arcs, and in a session with several
+corners it took the insertion of all corners from the first model read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock insertion (ns)
+     - Input setup (ns)
+     - Input hold (ns)
+     - Clock to output (ns)
+   * - ss
+     - 2.27 to 2.89
+     - -1.520 to -0.482
+     - 1.073 to 1.891
+     - 6.866 to 8.157
+   * - tt
+     - 1.25 to 1.65
+     - -0.938 to -0.404
+     - 0.649 to 1.091
+     - 3.671 to 4.255
+   * - ff
+     - 0.83 to 1.10
+     - -0.667 to -0.307
+     - 0.429 to 0.762
+     - 2.442 to 2.867
+
+The input checks and the clock to output delays count from the edge at the
+block's ``clk`` pin, with the block's insertion included. The test modes have
+no Liberty. Time them with the netlist, the SPEF and the mode's SDC. The
+SDC files resolve the port budgets with setup at ss and hold at ff, and
+their port delays refer to a register's clock pin, so they need the netlist.
+
+For the base revision you run
+
+::
+
+    make views
+    make check-views
+
+and for the ECO revision, whose final database is named by its script, you
+run
+
+::
+
+    make views BUILD=build/ipp_eco1 HANDOFF_STAGE=<final stage>
+    make check-views BUILD=build/ipp_eco1 HANDOFF_STAGE=<final stage>
+
+A final database under another name than ``6_final`` gets its SPEF and GDS
+from the same targets. ``make check-views-bad`` shows the check failing on
+a LEF without ``VDD`` and on a fast Liberty that carries the slow corner's
+delays.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Build folder
+     - Function
+   * - base
+     - ``build/ipp``
+     - as given in the interface document
+   * - eco1
+     - ``build/ipp_eco1``
+     - replaces the two pixels of a line-buffer word with an uncorrectable
+       error by the same columns of the neighbouring buffer, and passes them
+       flagged as in the base revision when no neighbour is usable
+
+The ECO revision keeps the base revision's pins, outline and power grid, so
+both copies fit the same place in your floorplan and take the same met5
+grid. Its netlist, GDS, SPEF and Liberty differ, and you must take all of
+them from the same revision. The ECO revision has not been built yet, and
+none of the figures above is its own.
+
+Open items
+----------
+
+The block is not signed off. Besides the removal miss in the scan modes, one
+net inside the block (``wire6370``, a ``clkbuf_1`` that the ECO stage added)
+exceeds the 1.5 ns slew limit at 28 pins, by up to 4.08 ns at ss. Neither
+changes the pins, the outline or the grid.

@@ -84,7 +84,7 @@ net had parasitics. The functional ECO revision has not been started.
 | `flow/` | the Tcl flow: `lib/` for the shared procedures, `ipp/` for the block |
 | `scripts/` | the project's own checks and the flow's scripts in Python |
 | `signoff/` | the sign-off configuration and its locked limits |
-| `doc/` | the interface, the specification, the floorplan and the design review |
+| `doc/` | the interface, the specification, the floorplan, the integration guide and the design review |
 | `runs/` | the table of runs, their records and the layout picture |
 
 ## Building and testing
@@ -106,7 +106,8 @@ scan shift and four-state checks, each also shown to fail on a bad input. It
 takes about 11 minutes on 8 cores.
 
 `make final` builds the routed database and GDS from the RTL, `make views`
-the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), and
+the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per
+mode) in `build/ipp/handoff`, which `make check-views` reads back, and
 `make signoff` rebuilds everything and runs the whole sign-off with the
 project's own checks. Each stage is rebuilt only when the content of its
 inputs changes. The stages of the clean run add up to about two and a
