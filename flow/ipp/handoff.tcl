@@ -1,6 +1,7 @@
 # Hand-off abstract and netlist of ipp
 
 source flow/ipp/setup.tcl
+source flow/ipp/setup_layout.tcl
 source flow/lib/flow.tcl
 set stage $::env(HANDOFF_STAGE)
 set out_dir $::env(HANDOFF_DIR)
@@ -17,7 +18,8 @@ foreach net_name [list $power_net $ground_net] {
     }
 }
 
-# Write the abstract and the netlist
+# Write the abstract, and the netlist without fill and taps, which have no
+# signal pins and do not appear in the SPEF
 write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
-write_verilog $out_dir/$design_top.v
+write_verilog -remove_cells [list {*}$fill_masters $tap_master] $out_dir/$design_top.v
 puts "handoff: wrote $out_dir/$design_top.lef and $out_dir/$design_top.v from $stage"
