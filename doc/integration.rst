@@ -19,8 +19,9 @@ clean run.
 Placement
 ---------
 
-The abstract (``ipp.lef``) has obstructions on met1 to met5 over the whole
-block, so your router must not cross it on any metal. The met5 straps are the
+The abstract (``ipp.lef``) has obstructions on met1 to met5 from the south
+edge up to 9.0 um below the north edge, above the last met5 strap, so your
+router must not cross the block on any metal. The met5 straps are the
 block's supply pins and are placed at fixed heights above the block's origin
 (see Power), so your met5 grid has to line up with them in whichever
 orientation you place each copy.
@@ -275,7 +276,7 @@ from its final database, and ``make check-views`` reads them back.
      - the layout, with the cells and the SRAM macros
    * - ``ipp.lef``
      - outline, signal pins, ``VDD`` and ``VSS`` pins with their met5 straps,
-       obstructions on met1 to met5
+       obstructions on met1 to met5 up to 9.0 um below the north edge
    * - ``ipp.v``
      - the final netlist, without fill and taps
    * - ``ipp_ss.lib``, ``ipp_tt.lib``, ``ipp_ff.lib``
