@@ -1,0 +1,376 @@
+# Functional ECO eco1 of the routed ipp
+
+source flow/ipp/setup.tcl
+source flow/ipp/setup_layout.tcl
+source flow/lib/flow.tcl
+set_thread_count $threads
+
+set eco_dir $::env(ECO_DIR)
+set eco_stage $::env(ECO_STAGE)
+set report_dir $eco_dir/reports
+file mkdir $report_dir
+
+# Open the base revision's final database
+flow_open 6_final
+set ::clock_tree_built 1
+set ::sdc_corner(max) slow
+set ::sdc_corner(min) fast
+flow_read_sdc $flow_mode
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Note where every cell stands
+set before {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Take out the fill
+remove_fillers
+
+# Start an incremental route, so that the router follows every change
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+global_route -start_incremental
+
+# Map the substitution's ports onto the gather registers. Synthesis
+# flattened flagged_word with buffer 0 in the top bits, so word k bit i is
+# flagged_word[(3 - k) * 26 + i]. The flag bits 12 and 25 keep their
+# gather_word names, since the base netlist ORs the uncorrectable bit into them.
+set word_bits 26
+set base_net {}
+for {set k 0} {$k < 4} {incr k} {
+    for {set i 0} {$i < $word_bits} {incr i} {
+        set port "gather_word\[[expr {$k * $word_bits + $i}]\]"
+        if {$i == 12 || $i == 25} {
+            dict set base_net $port "u_line_buffer.gather_word\[$k\]\[$i\]"
+        } else {
+            dict set base_net $port "u_line_buffer.flagged_word\[[expr {(3 - $k) * $word_bits + $i}]\]"
+        }
+    }
+    dict set base_net "gather_uncorrectable\[$k\]" "u_line_buffer.gather_uncorrectable\[$k\]"
+    dict set base_net "gather_in_frame\[$k\]" "u_line_buffer.gather_in_frame\[$k\]"
+}
+dict set base_net gather_top_second u_line_buffer.gather_top_second
+
+# Output ports take over the registers' loads
+set moved_from {}
+for {set k 0} {$k < 4} {incr k} {
+    for {set i 0} {$i < $word_bits} {incr i} {
+        set port "substituted_word\[[expr {$k * $word_bits + $i}]\]"
+        set from [dict get $base_net "gather_word\[[expr {$k * $word_bits + $i}]\]"]
+        dict set moved_from $port [list $from "u_line_buffer.substituted_word\[$k\]\[$i\]"]
+    }
+    dict set moved_from "flag_kept\[$k\]" \
+        [list "u_line_buffer.gather_uncorrectable\[$k\]" "u_line_buffer.flag_kept\[$k\]"]
+}
+
+# Sort a register's loads into the scan chain and the logic. A buffer counts
+# as scan when every sink behind it is a scan input or a diode.
+proc load_kind {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set master_name [$master getName]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return scan
+    }
+    if {[string match *__diode_* $master_name]} {
+        return diode
+    }
+    if {![regexp {__(buf|clkbuf|dlygate|dlymetal)} $master_name]} {
+        return logic
+    }
+    set kinds {}
+    foreach output [[$iterm getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach sink [[$output getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                dict set kinds [load_kind $sink] 1
+            }
+        }
+    }
+    dict unset kinds diode
+    if {[dict size $kinds] != 1} {
+        error "eco1: buffer [[$iterm getInst] getName] drives [join [dict keys $kinds] { and }]"
+    }
+    return [dict keys $kinds]
+}
+
+# Move the logic loads of each register onto its substituted net
+set moved_loads 0
+dict for {port names} $moved_from {
+    lassign $names from_name to_name
+    set from [$block findNet $from_name]
+    if {$from eq "NULL"} {
+        error "eco1: no net $from_name in the base database"
+    }
+    set to [odb::dbNet_create $block $to_name]
+    foreach iterm [$from getITerms] {
+        if {![$iterm isInputSignal] || [load_kind $iterm] ne "logic"} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $to
+        incr moved_loads
+    }
+    if {[llength [$to getITerms]] == 0} {
+        error "eco1: $from_name has no logic load to move"
+    }
+    dict set base_net $port $to_name
+}
+puts "eco1: $moved_loads loads moved onto [dict size $moved_from] substituted nets"
+
+# Create the substitution's cells and connect them by name
+set channel [open $eco_dir/substitution.v r]
+set netlist [read $channel]
+close $channel
+set added {}
+foreach {match master_name cell pins} [regexp -all -inline {(sky130_fd_sc_hd__\w+)\s+(\S+)\s*\(([^;]*)\);} $netlist] {
+    set master [$db findMaster $master_name]
+    set inst [odb::dbInst_create $block $master eco1_[string trim $cell _]]
+    foreach {pin_match pin net_name} [regexp -all -inline {\.(\w+)\(\s*\\?([^()\s]*)\s*\)} $pins] {
+        if {[dict exists $base_net $net_name]} {
+            set net [$block findNet [dict get $base_net $net_name]]
+        } else {
+            set net [$block findNet eco1_net_[string trim $net_name _]]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block eco1_net_[string trim $net_name _]]
+            }
+        }
+        [$inst findITerm $pin] connect $net
+    }
+    lappend added $inst
+}
+puts "eco1: [llength $added] substitution cells created"
+
+# Start each new cell at the centre of the cells it connects to, the cells
+# on internal nets once their neighbours stand
+set unplaced $added
+while {[llength $unplaced]} {
+    set waiting {}
+    foreach inst $unplaced {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} {
+                    continue
+                }
+                lassign [$other_inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {$count == 0} {
+            lappend waiting $inst
+            continue
+        }
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $inst setPlacementStatus PLACED
+    }
+    if {[llength $waiting] == [llength $unplaced]} {
+        error "eco1: [llength $waiting] new cells connect to nothing placed"
+    }
+    set unplaced $waiting
+}
+
+# Buffer the selects, each of which drives a whole word. Loads are grouped
+# from west to east, a buffer a group.
+set fanout_limit 10
+set select_buffer sky130_fd_sc_hd__buf_2
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set sinks {}
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal]} {
+                lappend sinks [list [lindex [[$sink getInst] getLocation] 0] $sink]
+            }
+        }
+        if {[llength $sinks] <= $fanout_limit} {
+            continue
+        }
+        set sinks [lsort -integer -index 0 $sinks]
+        set groups [expr {([llength $sinks] + $fanout_limit - 1) / $fanout_limit}]
+        set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach sink [lrange $sinks $first [expr {$first + $size - 1}]] {
+                set sink_iterm [lindex $sink 1]
+                lappend pins [sta::find_pin [$sink_iterm getName]]
+                lassign [[$sink_iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set location [list [flow_um [expr {$sum_x / [llength $pins]}]] [flow_um [expr {$sum_y / [llength $pins]}]]]
+            insert_buffer -buffer_cell $select_buffer -net [sta::find_net [$net getName]] -load_pins $pins \
+                -location $location -buffer_name eco1_select_buffer -net_name eco1_select
+        }
+    }
+}
+
+# Sweep the gates that drove only the moved loads
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        lappend new_cells $inst
+    }
+}
+set removed {}
+set removed_nets {}
+set candidates [lmap names [dict values $moved_from] {[$block findNet [lindex $names 0]]}]
+while {[llength $candidates]} {
+    set net [lindex $candidates 0]
+    set candidates [lrange $candidates 1 end]
+    set sinks [llength [$net getBTerms]]
+    foreach sink [$net getITerms] {
+        if {[$sink isInputSignal]} {
+            incr sinks
+        }
+    }
+    if {$sinks} {
+        continue
+    }
+    foreach driver [$net getITerms] {
+        set inst [$driver getInst]
+        if {[$inst getMaster] ne "NULL" && [[$inst getMaster] getType] eq "CORE"} {
+            foreach iterm [$inst getITerms] {
+                set input [$iterm getNet]
+                if {[$iterm isInputSignal] && $input ne "NULL"} {
+                    lappend candidates $input
+                    dict set removed_nets [$input getName] $input
+                }
+            }
+            lappend removed [$inst getName]
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+puts "eco1: [llength $new_cells] cells added, [llength $removed] dead cells swept"
+
+# Legalize the new cells a site apart, with every unchanged cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
+detailed_placement -report_file_name $report_dir/$eco_stage.placement.rpt
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the changes
+set moved_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+        lappend moved_cells $name
+    }
+}
+
+# Take the wires off every net of a new, moved or removed cell
+set touched $removed_nets
+foreach inst [concat $new_cells [lmap name $moved_cells {$block findInst $name}]] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco1: [dict size $touched] nets to route"
+global_route -end_incremental
+
+# Route the changed nets. The incremental router can stop on a pin that it
+# finds no access point for (DRT-1231), on a cell that the ECO did not
+# touch, although the full route reached that pin. Then take the wires off
+# every signal net and route the whole block again on the global route's
+# guides, as the full route does.
+proc route_changed {route_args} {
+    global block
+    if {![catch {detailed_route {*}$route_args} message]} {
+        return
+    }
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    puts "eco1: a pin without access point stopped the incremental route, routing every net again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route {*}$route_args
+}
+
+# Route the changed nets and repair their antennas
+set route_args [list -output_drc $report_dir/$eco_stage.drc.rpt -verbose 1]
+route_changed $route_args
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas $diode_master -ratio_margin 10
+    route_changed $route_args
+}
+check_antennas -report_file $report_dir/$eco_stage.antenna.rpt
+
+# Fill the rows again
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# Record the changes
+set added_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        lappend added_cells [$inst getName]
+    }
+}
+set channel [open $report_dir/$eco_stage.changes.txt w]
+puts $channel "cells_added [llength $added_cells]"
+puts $channel "cells_moved [llength $moved_cells]"
+puts $channel "cells_removed [llength $removed]"
+puts $channel "nets_rerouted [dict size $touched]"
+foreach name [lsort $added_cells] {
+    puts $channel "added $name"
+}
+foreach name [lsort $moved_cells] {
+    puts $channel "moved $name"
+}
+foreach name [lsort $removed] {
+    puts $channel "removed $name"
+}
+close $channel
+puts "eco1: [llength $added_cells] cells added, [llength $moved_cells] moved, [llength $removed] removed,\
+    [dict size $touched] nets rerouted"
+
+# Save the database, DEF and netlist
+report_design_area
+write_db $eco_dir/$eco_stage.odb
+write_def $eco_dir/$eco_stage.def
+write_verilog $eco_dir/$eco_stage.v
+puts "eco1: saved $eco_dir/$eco_stage.odb"
