@@ -99,15 +99,16 @@ proc load_kind {iterm} {
     return [dict keys $kinds]
 }
 
-# Move the logic loads of each register onto its substituted net
+# Move the logic loads of each register onto its substituted net. The
+# database keeps the netlist's escaped brackets in its names.
 set moved_loads 0
 dict for {port names} $moved_from {
     lassign $names from_name to_name
-    set from [$block findNet $from_name]
+    set from [$block findNet [string map {[ \\[ ] \\]} $from_name]]
     if {$from eq "NULL"} {
         error "eco1: no net $from_name in the base database"
     }
-    set to [odb::dbNet_create $block $to_name]
+    set to [odb::dbNet_create $block [string map {[ \\[ ] \\]} $to_name]]
     foreach iterm [$from getITerms] {
         if {![$iterm isInputSignal] || [load_kind $iterm] ne "logic"} {
             continue
@@ -133,7 +134,7 @@ foreach {match master_name cell pins} [regexp -all -inline {(sky130_fd_sc_hd__\w
     set inst [odb::dbInst_create $block $master eco1_[string trim $cell _]]
     foreach {pin_match pin net_name} [regexp -all -inline {\.(\w+)\(\s*\\?([^()\s]*)\s*\)} $pins] {
         if {[dict exists $base_net $net_name]} {
-            set net [$block findNet [dict get $base_net $net_name]]
+            set net [$block findNet [string map {[ \\[ ] \\]} [dict get $base_net $net_name]]]
         } else {
             set net [$block findNet eco1_net_[string trim $net_name _]]
             if {$net eq "NULL"} {
@@ -233,7 +234,7 @@ foreach inst [$block getInsts] {
 }
 set removed {}
 set removed_nets {}
-set candidates [lmap names [dict values $moved_from] {[$block findNet [lindex $names 0]]}]
+set candidates [lmap names [dict values $moved_from] {$block findNet [string map {[ \\[ ] \\]} [lindex $names 0]]}]
 while {[llength $candidates]} {
     set net [lindex $candidates 0]
     set candidates [lrange $candidates 1 end]
