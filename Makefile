@@ -467,3 +467,85 @@ eco1-lint: eco1-rtl
 
 eco1-synth: eco1-rtl
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO1_DESIGN) BUILD=$(ECO1)
+
+# Functional ECO eco1: the substitution spliced into the base revision's
+# final database. Build the base first (make final spef): its database and
+# wires are inputs of the stamp, not targets, so that eco1 never rebuilds it.
+.PHONY: eco1-layout eco1-views eco1-timing signoff-eco1 eco1-clock-report eco1-check-floorplan \
+	eco1-scan-shift eco1-four-state
+ECO1_BASE = build/ipp
+ECO1_STAGE = 6_eco1
+ECO1_FINAL = $(ECO1)/$(ECO1_STAGE)
+ECO1_SPEF = $(foreach corner,$(CORNERS),$(ECO1_FINAL)_$(corner).spef)
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) HANDOFF_STAGE=$(ECO1_STAGE)
+
+# Substitution logic alone, from the patched line buffer
+$(ECO1)/substitution.stamp: $(ECO1)/rtl.patched FORCE
+	@$(STAMP) $@ -- $(ECO1)/rtl/ipp_line_buffer.sv flow/ipp/eco1_logic.tcl flow/ipp/setup.tcl
+
+$(ECO1)/substitution.v: $(ECO1)/substitution.stamp
+	ECO_DIR=$(ECO1) $(YOSYS) -l $(ECO1)/substitution.log -c flow/ipp/eco1_logic.tcl
+	@grep -A12 " cells$$" $(ECO1)/substitution_stat.txt
+
+# Splice, place, route and fill
+$(ECO1_FINAL).stamp: $(ECO1)/substitution.v FORCE
+	@$(STAMP) $@ -- $(ECO1_BASE)/6_final.odb $(ECO1)/substitution.v flow/ipp/eco1.tcl $(SDC_FILES) $(LAYOUT_COMMON)
+
+$(ECO1_FINAL).odb $(ECO1_FINAL).def $(ECO1_FINAL).v &: $(ECO1_FINAL).stamp
+	BUILD_DIR=$(ECO1_BASE) ECO_DIR=$(ECO1) ECO_STAGE=$(ECO1_STAGE) $(OPENROAD) -log $(ECO1_FINAL).log flow/ipp/eco1.tcl
+
+# GDS and parasitics through the rules for a final database of another name
+eco1-layout: $(ECO1_FINAL).odb
+	$(ECO1_MAKE) $(ECO1_FINAL).gds $(ECO1_SPEF)
+
+eco1-views: eco1-layout
+	$(ECO1_MAKE) views
+
+# Slack of the gather registers' paths, base and eco1
+ECO1_TIMING = BUILD_DIR=$(ECO1_BASE) $(OPENROAD) flow/ipp/eco1_timing.tcl
+
+eco1-timing: eco1-layout
+	@mkdir -p $(ECO1)/reports
+	TIMING_DIR=$(ECO1_BASE) TIMING_STAGE=6_final TIMING_REPORT=$(ECO1)/reports/gather_base.txt \
+		$(ECO1_TIMING) > $(ECO1)/reports/gather_base.log
+	TIMING_DIR=$(ECO1) TIMING_STAGE=$(ECO1_STAGE) TIMING_REPORT=$(ECO1)/reports/gather_eco1.txt \
+		$(ECO1_TIMING) > $(ECO1)/reports/gather_eco1.log
+	@cat $(ECO1)/reports/gather_base.txt $(ECO1)/reports/gather_eco1.txt
+
+# The project's own checks on eco1
+ECO1_CHECKS = eco1-clock-report eco1-check-floorplan eco1-scan-shift eco1-four-state
+
+eco1-clock-report: eco1-layout
+	python3 scripts/clock_report.py --db $(ECO1_FINAL).odb --spef "$(ECO1_FINAL)_{corner}.spef" \
+		--out $(ECO1)/reports --cores $(SIDE_CORES)
+
+eco1-check-floorplan: eco1-layout
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(ECO1_BASE)/2_floorplan.odb \
+		--placed $(ECO1_FINAL).odb --chains --settings flow/ipp/setup.tcl
+
+eco1-scan-shift: eco1-layout
+	python3 scripts/scan_shift.py $(ECO1_FINAL).odb --build $(ECO1)/owncheck/scan
+
+eco1-four-state: eco1-layout
+	python3 scripts/four_state.py --design $(ECO1_DESIGN) --netlist $(ECO1)/1_synth.v \
+		--build $(ECO1)/owncheck/four_state
+
+# Whole sign-off of eco1, then its own checks. As for the base, an own check
+# that fails must stand in signoff/pending under its target's name.
+ECO1_SIGNOFF_OUT ?= build/so_eco1
+
+signoff-eco1: eco1-layout
+	@failed=""; \
+	taskset -c $(CORES) signoff run signoff/ipp_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) \
+		|| failed=" signoff"; \
+	for check in $(ECO1_CHECKS); do \
+		echo "signoff-eco1: running make $$check"; \
+		if $(MAKE) --no-print-directory $$check; then \
+			echo "signoff-eco1: $$check passed"; \
+		elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
+			echo "signoff-eco1: $$check failed and is pending"; \
+		else \
+			failed="$$failed $$check"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-eco1: failed and not pending:$$failed"; exit 1; fi
