@@ -55,6 +55,7 @@ module ipp_tb;
   string test_name;
   string revision;
   string case_folder;
+  string stimulus_folder;
   string generated_by;
   real   period_ns;
   int    clock;
@@ -117,14 +118,23 @@ module ipp_tb;
   endfunction
 
   // Check that a case was written for the revision under test
-  task automatic check_revision(string path);
+  task automatic check_revision(string path, string written_for);
     bit marked;
     marked = contains(generated_by, "--revision ");
     if (generated_by == "")
       fail($sformatf("%s has no generator line", path));
-    else if (revision == "base" ? marked : !contains(generated_by, {"--revision ", revision, ";"}))
-      fail($sformatf("%s was not generated for revision %s", path, revision));
+    else if (written_for == "base" ? marked
+             : !contains(generated_by, {"--revision ", written_for, ";"}))
+      fail($sformatf("%s was not generated for revision %s", path, written_for));
   endtask
+
+  function automatic bit exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
 
   // Generate the clocks
   initial begin
@@ -366,14 +376,18 @@ module ipp_tb;
     if (!$value$plusargs("revision=%s", revision)) revision = "base";
     case_folder = revision == "base" ? "tests/cases/" : {"tests/cases/", revision, "/"};
 
+    // Take the base stimulus where the revision only changes the expectations
+    stimulus_folder = case_folder;
+    if (!exists({case_folder, test_name, ".stim"})) stimulus_folder = "tests/cases/";
     generated_by = "";
-    load({case_folder, test_name, ".stim"}, stimulus);
-    check_revision({case_folder, test_name, ".stim"});
+    load({stimulus_folder, test_name, ".stim"}, stimulus);
+    check_revision({stimulus_folder, test_name, ".stim"},
+                   stimulus_folder == case_folder ? revision : "base");
     generated_by = "";
     load({case_folder, test_name, ".expect"}, expected);
-    check_revision({case_folder, test_name, ".expect"});
-    $display("test %s, revision %s: %0d stimulus records, %0d expected records, period %.1f ns",
-             test_name, revision, stimulus.size(), expected.size(), period_ns);
+    check_revision({case_folder, test_name, ".expect"}, revision);
+    $display("test %s, revision %s: %0d stimulus records from %s, %0d expected records, period %.1f ns",
+             test_name, revision, stimulus.size(), stimulus_folder, expected.size(), period_ns);
     pointer = 0;
     drive();
     finish();
