@@ -23,6 +23,8 @@ class Stimulus:
         self.last_packet = None
         self.last_inject = None
         self.widest = 16
+        self.upsets = []
+        self.line_writes = [0] * m.WORDS
         self.reset(4)
 
     # Clocks and words
@@ -82,10 +84,23 @@ class Stimulus:
                         (m.INJECT_TARGET, 0x8000 | (memory << 12) | address)])
         self.last_inject = self.edge
 
+    def upset(self, memory, address, row, first_bit, second_bit=None):
+        # Alter the line-buffer word of this row in the next frame, after its write at
+        # row counter row + memory. Every frame writes each word of its width once for
+        # each of the rows 0 to H+1.
+        mask = 1 << first_bit
+        if second_bit is not None:
+            mask |= 1 << second_bit
+        write = self.line_writes[address] + row + memory + 1
+        self.upsets.append((memory, address, write, mask))
+
     # Frames
 
     def frame(self, pixels, idle=None, accepted=True):
         height, width = len(pixels), len(pixels[0])
+        if accepted:
+            for address in range(width // 2):
+                self.line_writes[address] += height + 2
         for row in range(height):
             for column in range(width):
                 gap = idle(row, column) if idle else 0
@@ -1018,6 +1033,26 @@ def run_eco_double(st, rng, kw):
         st.frame(image(rng, wide, height, "scene"))
         st.after_last_pixel(1)
         st.inject(closing, closing_word, *closing_bits)
+
+    # Alter stored words in mid-frame, rows 1 to H-4, which the injection cannot reach.
+    # u_lb0 takes u_lb1, and u_lb1 and u_lb2 have both neighbours usable, so they must
+    # take the row below (u_lb0 and u_lb1).
+    st.settle()
+    st.registers(geometry(width, height, control(m.MIRROR), shift=6)
+                 + kernel_writes(balanced_kernel(rng, kw), kw))
+    mid_frame = [(m.MIRROR, None, [(m.LB0, 3, 2, (6, 21)), (m.LB1, 6, 1, (0, 25))]),
+                 (m.REPLICATE, None, [(m.LB1, 2, 3, (17, 30)), (m.LB2, 5, 1, (9, 10))]),
+                 (m.ZERO, None, [(m.LB2, 0, 4, (26, 31)), (m.LB3, 7, 2, (3, 14))]),
+                 (m.MIRROR, lambda row, column: 1 if column % 2 else 0,
+                  [(m.LB3, 1, 1, (11, 24)), (m.LB0, 4, 4, (2, 19)), (m.LB2, 6, 3, (5,))])]
+    for border, gaps, upsets in mid_frame:
+        st.settle()
+        for memory, address, row, bits in upsets:
+            st.upset(memory, address, row, *bits)
+        st.registers([(m.CONTROL, control(border))]
+                     + kernel_writes(balanced_kernel(rng, kw), kw))
+        st.ready()
+        st.frame(image(rng, width, height), idle=gaps)
     st.settle()
     reset_tail(st, rng, kw)
 
@@ -1091,6 +1126,32 @@ def run_eco_neighbours(st, rng, kw):
     st.frame(image(rng, wide, 8, "scene"))
     st.after_last_pixel(1)
     st.inject(m.LB1, 27, 21, 22)
+
+    # Make several words of one read bad, which the ports cannot. A neighbour with
+    # its own error is skipped, so u_lb1 and u_lb2 fall back to u_lb2 and u_lb3, and
+    # a word with no usable neighbour passes flagged. A corrected neighbour is used.
+    st.settle()
+    st.registers(geometry(width, height, control(m.MIRROR), shift=6)
+                 + kernel_writes(balanced_kernel(rng, kw), kw))
+    together = [(m.MIRROR, None, 5, [(3, [(m.LB0, (4, 22)), (m.LB1, (8, 30))]),
+                                     (6, [(m.LB1, (1, 15)), (m.LB2, (20, 26))])]),
+                (m.REPLICATE, None, 6, [(2, [(m.LB2, (0, 27)), (m.LB3, (12, 18))]),
+                                        (5, [(m.LB1, (7, 23)), (m.LB0, (16,))])]),
+                (m.ZERO, None, 5, [(1, [(m.LB0, (9, 11)), (m.LB1, (2, 31)), (m.LB2, (14, 24))]),
+                                   (4, [(m.LB1, (5, 28)), (m.LB2, (3, 19)), (m.LB3, (10, 29))])]),
+                (m.MIRROR, lambda row, column: (1, 3)[(row + column) % 2] if column % 3 == 1 else 0,
+                 6, [(7, [(m.LB0, (6, 13)), (m.LB1, (21, 25)), (m.LB2, (1, 8)),
+                          (m.LB3, (17, 30))]),
+                     (0, [(m.LB2, (4, 12)), (m.LB1, (26,)), (m.LB3, (0, 23))])])]
+    for border, gaps, read, words in together:
+        st.settle()
+        for address, upsets in words:
+            for memory, bits in upsets:
+                st.upset(memory, address, read - 1 - memory, *bits)
+        st.registers([(m.CONTROL, control(border))]
+                     + kernel_writes(balanced_kernel(rng, kw), kw))
+        st.ready()
+        st.frame(image(rng, width, height), idle=gaps)
     st.settle()
     reset_tail(st, rng, kw)
 
@@ -1151,18 +1212,25 @@ def summarize(expected):
     return frames, trailers
 
 
-def generate(name, build, kernel_w, out_dir, command, revision=m.BASE):
+def generate(name, build, kernel_w, out_dir, command, revision=m.BASE, stimulus_file=True):
     rng = random.Random(name)
     stimulus = Stimulus()
     build(stimulus, rng, kernel_w)
     stimulus.end()
-    model = m.Model(kernel_w, revision)
+    model = m.Model(kernel_w, revision, stimulus.upsets)
     expected = model.run(stimulus.records)
     header = "# generated by %s; do not edit" % command
-    with open(os.path.join(out_dir, name + ".stim"), "w") as handle:
-        handle.write(header + "\n")
-        handle.write("# kernel_w %d\n" % kernel_w)
-        handle.writelines(line + "\n" for line in stimulus_lines(stimulus.records))
+    if stimulus_file:
+        with open(os.path.join(out_dir, name + ".stim"), "w") as handle:
+            handle.write(header + "\n")
+            handle.write("# kernel_w %d\n" % kernel_w)
+            handle.writelines(line + "\n" for line in stimulus_lines(stimulus.records))
+    elif stimulus.upsets:
+        raise m.StimulusError("%s has upsets but takes the base stimulus" % name)
+    if stimulus.upsets:
+        with open(os.path.join(out_dir, name + ".upsets"), "w") as handle:
+            handle.write(header + "\n")
+            handle.writelines(line + "\n" for line in m.upset_lines(stimulus.upsets))
     with open(os.path.join(out_dir, name + ".expect"), "w") as handle:
         handle.write(header + "\n")
         handle.write("# kernel_w %d\n" % kernel_w)
@@ -1176,6 +1244,11 @@ def generate(name, build, kernel_w, out_dir, command, revision=m.BASE):
         nonzero = ["%s=%d" % (label, value) for label, value in zip(trailer_labels(), trailer[1:])
                    if value]
         print("          trailer %03x %s" % (trailer[0] & 0xFFF, " ".join(nonzero) or "clean"))
+    for upset, frame, counter, outcome in model.upset_outcomes:
+        memory, address, write, mask = upset
+        text = "not read in the frame" if outcome is None else m.describe_outcome(outcome)
+        print("          upset %s %x write %d bits %08x, frame %d: %s"
+              % (m.MEMORIES[memory], address, write, mask, frame, text))
     return stimulus.edge
 
 
@@ -1210,7 +1283,10 @@ def main():
     for name, build in runs:
         if args.only and name not in args.only:
             continue
-        total += generate(name, build, args.kernel_width, out, command, args.revision)
+        # A revision takes the base stimulus of a base run, so only the expectations are written.
+        own_stimulus = args.revision == m.BASE or name not in {run for run, _ in RUNS}
+        total += generate(name, build, args.kernel_width, out, command, args.revision,
+                          own_stimulus)
     print("total %d clocks" % total)
 
 

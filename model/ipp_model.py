@@ -115,6 +115,41 @@ def flip_mask(bits_register):
     return mask
 
 
+# Upsets flip bits of a stored word right after its n-th write since power-up, as
+# the testbench's SRAM model counts them. A case lists them one a line: unit,
+# word address, write number and bit mask, in hex.
+
+def upset_lines(upsets):
+    for memory, address, write, mask in upsets:
+        yield "%s %x %x %08x" % (MEMORIES[memory], address, write, mask)
+
+
+def read_upsets(lines):
+    upsets = []
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 4 or fields[0] not in MEMORIES:
+            raise StimulusError("not an upset: %r" % line)
+        address, write, mask = (int(field, 16) for field in fields[1:])
+        upsets.append((MEMORIES.index(fields[0]), address, write, mask))
+    return upsets
+
+
+def describe_outcome(outcome):
+    counter, buffer, row, pair, status, source = outcome
+    text = "r = %d, row %d of %s, word %d: " % (counter, row, MEMORIES[buffer], pair)
+    if status == OK:
+        return text + "no error"
+    if status == CORRECTED:
+        return text + "corrected"
+    if source is None:
+        return text + "uncorrectable, passed flagged"
+    return text + "uncorrectable, replaced from %s (row %d)" % (MEMORIES[source],
+                                                                counter - 1 - source)
+
+
 # Word packing
 
 def pack_pixels(even, even_flag, odd, odd_flag):
@@ -285,21 +320,31 @@ def correct_columns(values, settings, offset_words, gain_words, counts):
 # it on, so each window row takes its value and flag from its own path. Buffer
 # k at row counter r is written with row r-k, and that word is read and counted
 # at row counter r+1, together with the other three buffers' words of that pair.
+#
+# Each altered word leaves an outcome (read counter, buffer, row, pair, status,
+# source), where source is the buffer that gave the replacement, or None.
 class LineBuffers:
     def __init__(self, values, flags, injections, counts, revision=BASE):
         self.values = values
         self.flags = flags
         self.altered = {}
         self.cache = {}
+        self.outcomes = []
         height = len(values)
+
+        # Merge an injection and an upset of the same write into one mask
+        masks = {}
+        for buffer, counter, pair, mask in injections:
+            masks[(buffer, counter, pair)] = masks.get((buffer, counter, pair), 0) ^ mask
         reads = {}
-        for injection in injections:
-            reads.setdefault(injection[1] + 1, []).append(injection)
+        for (buffer, counter, pair), mask in masks.items():
+            reads.setdefault(counter + 1, []).append((buffer, counter, pair, mask))
 
         for counter in sorted(reads):
             # Decode every injected word of this read first, so that a neighbour's
             # own error is known before any replacement is chosen.
             bad = {}
+            decoded = []
             for buffer, _, pair, mask in sorted(reads[counter]):
                 row = counter - 1 - buffer
                 even, even_flag = self.pixel(row, 2 * pair, buffer - 1)
@@ -307,12 +352,14 @@ class LineBuffers:
                 stored = encode(pack_pixels(even, even_flag, odd, odd_flag)) ^ mask
                 data, status = decode(stored)
                 tally(counts, buffer, status)
+                decoded.append((buffer, row, pair, status))
                 if status == UNCORRECTABLE:
                     raw = stored & DATA_MASK
                     bad[(buffer, row, pair)] = ((raw & 0xFFF, True), ((raw >> 13) & 0xFFF, True))
 
             # Choose each bad word's pixels before any of them is stored
             changes = {}
+            sources = {}
             for (buffer, row, pair), stored_pixels in bad.items():
                 changes[(buffer, row, pair)] = stored_pixels
                 if revision != ECO1:
@@ -324,9 +371,13 @@ class LineBuffers:
                         changes[(buffer, row, pair)] = (
                             self.pixel(neighbour_row, 2 * pair, neighbour),
                             self.pixel(neighbour_row, 2 * pair + 1, neighbour))
+                        sources[(buffer, row, pair)] = neighbour
                         break
             self.altered.update(changes)
             self.cache.clear()
+            for buffer, row, pair, status in decoded:
+                self.outcomes.append((counter, buffer, row, pair, status,
+                                      sources.get((buffer, row, pair))))
 
     def pixel(self, row, column, path):
         value, flag = self.values[row][column], self.flags[row][column]
@@ -448,12 +499,14 @@ def select_output(settings, values, flags, sources):
 
 def process_frame(settings, pixels, defect_words=(), defect_length=0,
                   offset_words=None, gain_words=None, lb_injections=(), bin_injections=(),
-                  revision=BASE):
+                  revision=BASE, outcomes=None):
     counts = [[0, 0] for _ in MEMORIES]
     matched = read_defects(defect_words, defect_length, settings.width, settings.height, counts)
     values = substitute_defects(pixels, matched, settings.width)
     values, flags = correct_columns(values, settings, offset_words, gain_words, counts)
     buffers = LineBuffers(values, flags, lb_injections, counts, revision)
+    if outcomes is not None:
+        outcomes.extend(buffers.outcomes)
     outputs, out_flags = convolve(settings, buffers)
     sources = None
     if settings.binning:
@@ -479,6 +532,7 @@ class Frame:
         self.back_to_back = True
         self.lb_injections = []
         self.bin_injections = []
+        self.idle_upsets = []
         self.armings = []
         self.defect_words = []
         self.defect_length = 0
@@ -540,11 +594,20 @@ class Frame:
 
 
 class Model:
-    def __init__(self, kernel_w=KERNEL_W, revision=BASE):
+    def __init__(self, kernel_w=KERNEL_W, revision=BASE, upsets=()):
         if revision not in REVISIONS:
             raise ValueError("unknown revision %r" % revision)
         self.kernel_w = kernel_w
         self.revision = revision
+        for memory, address, write, mask in upsets:
+            if memory > LB3:
+                raise StimulusError("the model takes upsets in the line buffers only, not in %s"
+                                    % MEMORIES[memory])
+            if not 0 <= address < WORDS or write < 1 or not 0 < mask < 1 << 32:
+                raise StimulusError("upset %r is out of range" % ((memory, address, write, mask),))
+        self.upsets = list(upsets)
+        self.line_writes = [[0] * WORDS for _ in range(LB3 + 1)]
+        self.upset_outcomes = []
         self.offset_words = [None] * WORDS
         self.gain_words = [None] * WORDS
         self.defect_words = [None] * WORDS
@@ -628,6 +691,7 @@ class Model:
                     if self.edge < self.pending["late"] + TRAILER_WORDS:
                         raise StimulusError("drain too short for the last trailer")
                     self.finish_trailer()
+                self.check_upsets_counted("the stimulus ends")
                 self.expected.append(("E",))
         return self.expected
 
@@ -637,6 +701,7 @@ class Model:
         if self.pending:
             self.cut_trailer()
         if self.frame:
+            self.check_upsets_counted("a reset at clock %d cuts a frame" % self.edge)
             self.expected.extend(("P",) + word for word in self.partial_words())
         self.expected.append(("R",))
         self.clear_state()
@@ -734,9 +799,22 @@ class Model:
     def close_frame(self, before):
         frame = self.pending["frame"]
         self.take_injection(before)
+        if before is not None:
+            self.check_upsets_counted("a reset at clock %d cuts frame %d"
+                                      % (before, self.frame_number))
+        upsets = self.frame_upsets(frame)
+        outcomes = []
         words, counts = process_frame(frame.settings, frame.pixels, frame.defect_words,
                                       frame.defect_length, frame.offset_words, frame.gain_words,
-                                      frame.lb_injections, frame.bin_injections, self.revision)
+                                      frame.lb_injections + [upset[1] for upset in upsets],
+                                      frame.bin_injections, self.revision, outcomes)
+        for upset, injection in upsets:
+            buffer, counter, pair, _ = injection
+            found = [outcome for outcome in outcomes
+                     if outcome[:2] == (counter + 1, buffer) and outcome[3] == pair]
+            self.upset_outcomes.append((upset, self.frame_number, counter, found[0]))
+        for upset, counter in frame.idle_upsets:
+            self.upset_outcomes.append((upset, self.frame_number, counter, None))
         measure = 0
         if frame.back_to_back:
             if frame.settings.full_view():
@@ -791,6 +869,39 @@ class Model:
                 all(words[common] == results[0][common] for words in results):
             common += 1
         return results[0][:common]
+
+    # Upsets
+
+    def frame_upsets(self, frame):
+        # Give the upsets of the frame's line-buffer writes as injections. Each read of a
+        # column pair, rows 0 to H+1, is followed by a write of every buffer. A write
+        # whose word is not read again in the frame changes nothing that is seen, and
+        # its upset is kept apart with its row counter.
+        found = []
+        frame.idle_upsets = []
+        rows = frame.height + 2
+        for upset in self.upsets:
+            memory, address, write, mask = upset
+            if address >= frame.width // 2:
+                continue
+            counter = write - self.line_writes[memory][address] - 1
+            if not 0 <= counter < rows:
+                continue
+            if memory <= counter <= min(frame.height - 1 + memory, frame.height):
+                found.append((upset, (memory, counter, address, mask)))
+            else:
+                frame.idle_upsets.append((upset, counter))
+        for writes in self.line_writes:
+            for address in range(frame.width // 2):
+                writes[address] += rows
+        return found
+
+    def check_upsets_counted(self, what):
+        # A cut frame leaves the number of line-buffer writes open.
+        for memory, address, write, _ in self.upsets:
+            if write > self.line_writes[memory][address]:
+                raise StimulusError("%s before the upset of %s word %d at write %d"
+                                    % (what, MEMORIES[memory], address, write))
 
     # Injections
 
