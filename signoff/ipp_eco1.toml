@@ -16,10 +16,12 @@ name = "capture"
 sdc = ["constraints/ipp_capture.sdc"]
 
 # The flow builds the SRAM abstract with gate areas on its inputs, so that
-# antenna repair protects the nets into it.
+# antenna repair protects the nets into it. The bench's own model stands in for
+# the kit's, because the eco1 cases alter stored words through it.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/ipp/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/wmask0*", "*/addr1*"]

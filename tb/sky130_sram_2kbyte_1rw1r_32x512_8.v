@@ -38,6 +38,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   // Soft errors of this instance
   integer    writes [0:511];
+  reg        counting;
   integer    upsets;
   reg [8:0]  upset_address [0:UPSETS_MAX-1];
   integer    upset_write [0:UPSETS_MAX-1];
@@ -83,6 +84,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   initial begin
     instance_path = $sformatf("%m");
     upsets = 0;
+    counting = 1'b0;
     for (number = 0; number < 512; number = number + 1) writes[number] = 0;
 
     if ($value$plusargs("test=%s", test_name)) begin
@@ -122,8 +124,11 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
-  // Register port 0
+  // Register port 0. Writes count from the first edge with the macro
+  // deselected, so that a write from the random register state before the
+  // first reset, which depends on the simulator's seed, never counts.
   always @(posedge clk0) begin
+    if (csb0 === 1'b1) counting = 1'b1;
     select0 = !csb0;
     write0 = !web0;
     mask0 = wmask0;
@@ -139,9 +144,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         if (mask0[lane]) mem[address0][lane * 8 +: 8] = data0[lane * 8 +: 8];
 
       // Flip the stored bits once the chosen write is complete
-      writes[address0] = writes[address0] + 1;
+      if (counting) writes[address0] = writes[address0] + 1;
       for (upset = 0; upset < upsets; upset = upset + 1)
-        if (upset_address[upset] == address0 && upset_write[upset] == writes[address0]) begin
+        if (counting && upset_address[upset] == address0
+            && upset_write[upset] == writes[address0]) begin
           mem[address0] = mem[address0] ^ upset_bits[upset];
           upset_done[upset] = 1'b1;
           $display("%s: upset word %03h after write %0d, bits %08h", instance_path, address0,
