@@ -115,9 +115,9 @@ def flip_mask(bits_register):
     return mask
 
 
-# Upsets flip bits of a stored word right after its n-th write since power-up, as
-# the testbench's SRAM model counts them. A case lists them one a line: unit,
-# word address, write number and bit mask, in hex.
+# Upsets flip bits of a stored word right after its n-th write, counted from the
+# case's first reset as the testbench's SRAM model counts them. A case lists them
+# one a line: unit, word address, write number and bit mask, in hex.
 
 def upset_lines(upsets):
     for memory, address, write, mask in upsets:
