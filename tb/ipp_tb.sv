@@ -128,6 +128,29 @@ module ipp_tb;
       fail($sformatf("%s was not generated for revision %s", path, written_for));
   endtask
 
+  // Check the units of the case's upsets. The SRAM model takes an upset only where the
+  // unit names its instance, so a unit that names none would go unused without a word.
+  task automatic check_upsets(string path);
+    int fd;
+    int count;
+    string line;
+    string unit;
+    fd = $fopen(path, "r");
+    if (fd == 0) return;
+    count = 0;
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n") continue;
+      void'($sscanf(line, "%s", unit));
+      case (unit)
+        "u_lb0", "u_lb1", "u_lb2", "u_lb3", "u_col_offset", "u_col_gain", "u_defect",
+        "u_bin_sum": count++;
+        default: fail($sformatf("%s names no memory: %s", path, unit));
+      endcase
+    end
+    $fclose(fd);
+    $display("%0d upsets listed in %s", count, path);
+  endtask
+
   function automatic bit exists(string path);
     int fd;
     fd = $fopen(path, "r");
@@ -383,6 +406,7 @@ module ipp_tb;
     load({stimulus_folder, test_name, ".stim"}, stimulus);
     check_revision({stimulus_folder, test_name, ".stim"},
                    stimulus_folder == case_folder ? revision : "base");
+    check_upsets({stimulus_folder, test_name, ".upsets"});
     generated_by = "";
     load({case_folder, test_name, ".expect"}, expected);
     check_revision({case_folder, test_name, ".expect"}, revision);
