@@ -159,6 +159,26 @@ four-state-bad:
 		echo "four-state-bad: the check did not fail on the unknown tlast"; exit 1; \
 	fi
 
+# Equivalence proofs of the mutants that the benches leave alive, outside CI
+.PHONY: mutant-proof mutant-proof-bad
+PROOF_CORES ?= 12-13
+PROOF_MUTANTS ?= 92
+MUTANT_PROOF = python3 scripts/mutant_proof.py --cores $(PROOF_CORES)
+
+mutant-proof:
+	$(MUTANT_PROOF) --build $(CHECK_DIR)/mutant_proof $(PROOF_MUTANTS)
+
+# Show that the proof fails on a mutant that loses every frame end
+mutant-proof-bad:
+	@mkdir -p $(CHECK_DIR)/mutant_proof_bad
+	@$(MUTANT_PROOF) --build $(CHECK_DIR)/mutant_proof_bad --spec tests/cases/mutant_proof_bad/mutant.json \
+		> $(CHECK_DIR)/mutant_proof_bad/check.log 2>&1; status=$$?; cat $(CHECK_DIR)/mutant_proof_bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q "differs from the original" $(CHECK_DIR)/mutant_proof_bad/check.log; then \
+		echo "mutant-proof-bad: the proof failed as it must"; \
+	else \
+		echo "mutant-proof-bad: the proof did not fail on the observable mutant"; exit 1; \
+	fi
+
 # Feed points for the IR analysis, from the floorplan's met5 straps
 power-sources: $(BUILD)/2_floorplan.odb
 	$(OPENROAD_PYTHON) scripts/power_sources.py $(BUILD)/2_floorplan.odb signoff/ipp.toml --update
