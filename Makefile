@@ -162,7 +162,7 @@ four-state-bad:
 # Equivalence proofs of the mutants that the benches leave alive, outside CI
 .PHONY: mutant-proof mutant-proof-bad
 PROOF_CORES ?= 12-13
-PROOF_MUTANTS ?= 92
+PROOF_MUTANTS ?= 92 22
 MUTANT_PROOF = python3 scripts/mutant_proof.py --cores $(PROOF_CORES)
 
 mutant-proof:

@@ -34,16 +34,85 @@ MUTANTS = {
         "site": {"type": "$logic_not", "src": "ipp_line_buffer.sv:241", "reaches": "u_line_buffer.item_in_frame",
                  "bit": 2},
         "mutate": ["-mode", "inv", "-port", "A", "-portbit", "0"],
+        "held_low": ["test_mode", "scan_en"],
+        "engine": "smtbmc z3",
+        "depth": 12,
+        "invariants": {
+            "file": "tb/ipp_line_count_invariants.sv",
+            "module": "ipp_line_count_invariants",
+            "probes": {
+                "core_rst_n": "core_rst_n",
+                "cfg_width": "cfg_width",
+                "u_registers.shadow_width": "shadow_width",
+                "u_registers.shadow_height": "shadow_height",
+                "cfg_height": "cfg_height",
+                "decoded_valid": "decoded_valid",
+                "u_decoder.in_frame": "in_frame",
+                "u_decoder.column": "decoder_column",
+                "u_decoder.row": "decoder_row",
+                "u_decoder.last_column": "decoder_last_column",
+                "u_decoder.last_row": "decoder_last_row",
+                "u_decoder.gap_remaining": "gap_remaining",
+                "u_substitution.pending_valid": "pending_valid",
+                "u_substitution.pending_column": "pending_column",
+                "u_substitution.pending_row": "pending_row",
+                "u_substitution.pending_end": "pending_end",
+                "substituted_valid": "substituted_valid",
+                "substituted_end": "substituted_end",
+                "substituted_column": "substituted_column",
+                "substituted_row": "substituted_row",
+                "u_correction.stage_valid": "stage_valid",
+                "u_correction.stage_column": "stage_column",
+                "u_correction.stage_row": "stage_row",
+                "pixel_valid": "pixel_valid",
+                "pixel_column": "pixel_column",
+                "pixel_row": "pixel_row",
+                "u_line_buffer.generate_active": "generate_active",
+                "u_line_buffer.generate_second": "generate_second",
+                "u_line_buffer.generate_column": "generate_column",
+                "u_line_buffer.generated_valid": "generated_valid",
+                "u_line_buffer.generated_column[0]": "generated_column_0",
+                "u_line_buffer.generated_column[1]": "generated_column_1",
+                "u_line_buffer.item_valid": "item_valid",
+                "u_line_buffer.item_column": "item_column",
+                "u_line_buffer.gather_valid": "gather_valid",
+                "u_line_buffer.gather_generated": "gather_generated",
+                "u_line_buffer.gather_frame_end": "gather_frame_end",
+                "u_line_buffer.gather_column": "gather_column",
+                "u_line_buffer.gather_y": "gather_y",
+                "u_line_buffer.gather_in_frame": "gather_in_frame",
+                "u_line_buffer.corrected": "corrected",
+                "u_line_buffer.u_lb2.read_sampled": "read_sampled",
+                "u_window.owed": "owed",
+                "u_window.paid_by_columns": "paid_by_columns",
+                "u_window.entry_output": "entry_output",
+                "u_window.entry_frame_end[2]": "entry_frame_end_2",
+                "u_window.entry_frame_end[3]": "entry_frame_end_3",
+                "u_window.entry_frame_end[4]": "entry_frame_end_4",
+                "u_window.tap_valid": "tap_valid",
+                "u_convolution.operand_frame_end": "operand_frame_end",
+                "u_convolution.product_frame_end": "product_frame_end",
+                "u_convolution.partial_frame_end": "partial_frame_end",
+                "u_convolution.sum_frame_end": "sum_frame_end",
+                "u_convolution.result_valid": "result_valid",
+                "u_convolution.result_frame_end": "result_frame_end",
+                "u_binning.stage_frame_end": "stage_frame_end",
+                "frame_done": "frame_done",
+                "lb_corrected": "lb_corrected",
+                "u_registers.count": "count",
+                "u_registers.trailer_word": "trailer_word",
+            },
+        },
     },
 }
 
 SBY = """[options]
 mode prove
 multiclock on
-aigsmt z3
+{options}
 
 [engines]
-abc pdr
+{engine}
 
 [script]
 read_rtlil proof.il
@@ -110,27 +179,106 @@ def find_site(module, site):
     return found[0]
 
 
-def write_harness(path, ports, top):
-    """Drive both copies from one set of inputs, starting in reset."""
+def build_pair(netlist, top):
+    """Add a second copy of every cell that the mutation control reaches, with the control set.
+
+    The copy shares all other cells with the original, so both designs start
+    every register outside the mutation's cone from the same value.
+    """
+    module = netlist["modules"][top]
+    control = module["ports"].pop("mutant_on")["bits"][0]
+    cells = module["cells"]
+    readers = {}
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] == "input":
+                for bit in bits:
+                    readers.setdefault(bit, set()).add(name)
+
+    # Collect the cone of the control
+    cone = set()
+    front = [control]
+    seen = {control}
+    while front:
+        bit = front.pop()
+        for name in readers.get(bit, ()):
+            if name in cone:
+                continue
+            cone.add(name)
+            cell = cells[name]
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"][port] == "output":
+                    for out in bits:
+                        if out not in seen:
+                            seen.add(out)
+                            front.append(out)
+
+    # Copy the cone onto fresh nets
+    next_bit = 1 + max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))
+    renamed = {control: "1"}
+    for name in cone:
+        cell = cells[name]
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] == "output":
+                for bit in bits:
+                    renamed[bit] = next_bit
+                    next_bit += 1
+    for name in sorted(cone):
+        cell = json.loads(json.dumps(cells[name]))
+        for port, bits in cell["connections"].items():
+            cell["connections"][port] = [renamed.get(bit, bit) for bit in bits]
+        cells[f"{name}$mutant"] = cell
+
+    # Hold the control low in the original
+    for cell in cells.values():
+        for port, bits in cell["connections"].items():
+            cell["connections"][port] = ["0" if bit == control else bit for bit in bits]
+
+    # Give every output a mutant twin
+    for name, port in list(module["ports"].items()):
+        if port["direction"] == "output":
+            module["ports"][f"mutant_{name}"] = {"direction": "output",
+                                                "bits": [renamed.get(bit, bit) for bit in port["bits"]]}
+    return len(cone)
+
+
+def write_harness(path, ports, mutant):
+    """Drive the pair from one set of inputs, starting in reset, and compare the outputs."""
+    top = mutant["unit"] == "ipp"
     inputs = [(name, width) for name, direction, width in ports if direction == "input"]
-    names = [name for name, _ in inputs]
-    if "clk" not in names or "rst_n" not in names:
+    outputs = [(name, width) for name, direction, width in ports
+               if direction == "output" and not name.startswith(("mutant_", "p_"))]
+    probes = [(name, width) for name, direction, width in ports if name.startswith("p_")]
+    if not {"clk", "rst_n"} <= {name for name, _ in inputs}:
         fail("the unit has no clk or rst_n input")
 
-    # Tie test_mode low at the top, and put the synchronizer in front of a unit
-    free = [(name, width) for name, width in inputs if not (top and name == "test_mode")]
-    connections = [f"    .in_{name} ({name})" for name, _ in free if top or name != "rst_n"]
-    if top:
-        connections.append("    .in_test_mode (1'b0)")
-    else:
-        connections.append("    .in_rst_n (core_rst_n)")
-    connections.append("    .trigger (trigger)")
+    def declare(width):
+        return f"[{width - 1}:0] " if width > 1 else ""
+
+    # Hold the test inputs low, and put the synchronizer in front of a unit
+    held = mutant.get("held_low", [])
+    free = [(name, width) for name, width in inputs if name not in held]
+    connections = [f"    .{name} ({name})" for name, _ in free if top or name != "rst_n"]
+    connections += [f"    .{name} ('0)" for name in held]
+    if not top:
+        connections.append("    .rst_n (core_rst_n)")
+    for name, _ in outputs:
+        connections.append(f"    .{name} (original_{name})")
+        connections.append(f"    .mutant_{name} (mutant_{name})")
+    for name, _ in probes:
+        connections.append(f"    .{name} ({name[2:]})")
+        connections.append(f"    .mutant_{name} (mutant_{name[2:]})")
 
     lines = ["module proof_top ("]
-    lines.append(",\n".join(f"  input logic {f'[{width - 1}:0] ' if width > 1 else ''}{name}" for name, width in free))
+    lines.append(",\n".join(f"  input logic {declare(width)}{name}" for name, width in free))
     lines.append(");")
     lines.append("")
-    lines.append("  logic trigger;")
+    for name, width in outputs:
+        lines.append(f"  logic {declare(width)}original_{name};")
+        lines.append(f"  logic {declare(width)}mutant_{name};")
+    for name, width in probes:
+        lines.append(f"  logic {declare(width)}{name[2:]};")
+        lines.append(f"  logic {declare(width)}mutant_{name[2:]};")
     if not top:
         lines.append("  logic core_rst_n;")
         lines.append("")
@@ -138,9 +286,13 @@ def write_harness(path, ports, top):
         lines.append("    .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .rst_n_sync (core_rst_n)")
         lines.append("  );")
     lines.append("")
-    lines.append("  miter u_miter (")
+    lines.append("  pair u_pair (")
     lines.append(",\n".join(connections))
     lines.append("  );")
+    if mutant.get("invariants"):
+        checker = mutant["invariants"]["module"]
+        lines.append("")
+        lines.append(f"  {checker} u_invariants (.*);")
     lines.append("")
     lines.append("  always @($global_clock) begin")
     lines.append("    if (!$initstate) assume (clk != $past(clk));")
@@ -148,6 +300,8 @@ def write_harness(path, ports, top):
     lines.append("")
     lines.append("  always @* begin")
     lines.append("    if ($initstate) assume (!rst_n);")
+    for name, _ in outputs:
+        lines.append(f"    assert (original_{name} == mutant_{name});")
     lines.append("  end")
     lines.append("")
     lines.append("endmodule")
@@ -157,7 +311,6 @@ def write_harness(path, ports, top):
 
 def build_design(mutant, build, cores):
     unit = mutant["unit"]
-    top = unit == "ipp"
     files = mutant["files"] or read_design_files()
 
     # Read and flatten the unit
@@ -179,35 +332,54 @@ write_json {flat_json}
     site = find_site(module, mutant["site"])
     say(f"mutating cell {site} ({module['cells'][site]['attributes'].get('src', 'no source')}) "
         f"with {' '.join(mutant['mutate'])}")
-    ports = [(name, port["direction"], len(port["bits"])) for name, port in module["ports"].items()]
-    harness = os.path.join(build, "harness.sv")
-    write_harness(harness, ports, top)
 
-    # Build the miter, sharing every register that the change does not reach
-    design = os.path.join(build, "proof.il")
+    # Apply the change behind a control input, on single-bit cells
+    probes = mutant.get("invariants", {}).get("probes", {})
+    for wire in probes:
+        if wire not in module["netnames"]:
+            fail(f"no wire {wire} to probe")
+    renames = "".join(f"rename {wire} p_{name}\n" for wire, name in probes.items())
+    exposed = "expose w:p_*\n" if probes else ""
     site_escaped = site.replace("\\", "\\\\")
-    reset_sync = "" if top else f"read_slang --top ipp_reset_sync {RESET_SYNC}\n"
+    gates_json = os.path.join(build, "gates.json")
     yosys(f"""read_rtlil {flat}
 cd {unit}
 rename {site_escaped} mutation_site
-cd
-rename {unit} gold
-copy gold mutant
-select -assert-count 1 mutant/c:mutation_site
-mutate {' '.join(mutant['mutate'])} -module mutant -cell mutation_site
-miter -equiv -flatten -make_assert gold mutant miter
-{reset_sync}read_verilog -formal -sv {harness}
+{renames}{exposed}cd
+mutate {' '.join(mutant['mutate'])} -ctrl mutant_on 1 1 -module {unit} -cell mutation_site
+techmap
+opt_clean
+write_json {gates_json}
+""", build, "gates", cores)
+
+    # Share all that the change does not reach
+    with open(gates_json) as handle:
+        netlist = json.load(handle)
+    copied = build_pair(netlist, unit)
+    netlist["modules"]["pair"] = netlist["modules"].pop(unit)
+    pair_json = os.path.join(build, "pair.json")
+    with open(pair_json, "w") as handle:
+        json.dump(netlist, handle)
+    say(f"the change reaches {copied} cells, which the mutant has as its own copies")
+    ports = [(name, port["direction"], len(port["bits"])) for name, port in netlist["modules"]["pair"]["ports"].items()]
+    harness = os.path.join(build, "harness.sv")
+    write_harness(harness, ports, mutant)
+
+    # Build the proof design
+    design = os.path.join(build, "proof.il")
+    reset_sync = "" if unit == "ipp" else f"read_slang --top ipp_reset_sync {RESET_SYNC}\n"
+    checker = f"read_verilog -formal -sv {mutant['invariants']['file']}\n" if mutant.get("invariants") else ""
+    yosys(f"""read_json {pair_json}
+{reset_sync}{checker}read_verilog -formal -sv {harness}
 hierarchy -top proof_top
 proc
 flatten
-opt_merge -share_all
-opt_clean
 cutpoint -blackbox
 opt_clean
-select -assert-min 1 t:$assert
+select -assert-min 1 t:$assert t:$check
 tee -o {os.path.join(build, 'stat.txt')} stat
 write_rtlil {design}
-""", build, "miter", cores)
+""", build, "proof", cores)
     return design
 
 
@@ -223,8 +395,14 @@ def prove(name, mutant, build, cores, timeout):
 
     sby_path = os.path.join(build, "proof.sby")
     with open(sby_path, "w") as handle:
-        handle.write(SBY.format(design=os.path.abspath(design)))
-    say(f"{name}: running SBY with abc pdr, time-out {timeout} s")
+        if mutant.get("engine", "").startswith("smtbmc"):
+            options = f"depth {mutant['depth']}"
+            engine = mutant["engine"]
+        else:
+            options = "aigsmt z3"
+            engine = "abc pdr"
+        handle.write(SBY.format(options=options, engine=engine, design=os.path.abspath(design)))
+    say(f"{name}: running SBY with {engine} ({options}), time-out {timeout} s")
     log_path = os.path.join(build, "sby.log")
     with open(log_path, "w") as log:
         subprocess.run(["taskset", "-c", cores, "timeout", str(timeout), "sby", "-f", "-d",
@@ -235,7 +413,7 @@ def prove(name, mutant, build, cores, timeout):
     status = re.findall(r"DONE \((\w+), rc=\d+\)", text)
     result = status[-1] if status else "UNDECIDED"
     for line in text.splitlines():
-        if re.search(r"Proved output|Property proved|Assert failed|summary: engine|failed assertion", line):
+        if re.search(r"Proved output|Property proved|Assert failed|summary: engine|failed assertion|successful proof", line):
             print(f"  {line.split('] ', 1)[-1].strip()}")
     if result == "PASS":
         say(f"{name}: proved equal to the original at the outputs of {mutant['unit']}")
