@@ -427,7 +427,8 @@ def prove(name, mutant, build, cores, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="mutants of the table to prove")
-    parser.add_argument("--spec", help="a JSON file with one more mutant in the table's form")
+    parser.add_argument("--spec", help="a JSON file with one more mutant in the table's form, or with 'like' and "
+                        "the fields that differ from a table entry")
     parser.add_argument("--build", default="build/mutant_proof")
     parser.add_argument("--cores", default="12-13")
     parser.add_argument("--timeout", type=int, default=3600)
@@ -438,6 +439,8 @@ def main():
     if args.spec:
         with open(args.spec) as handle:
             spec = json.load(handle)
+        if "like" in spec:
+            spec = {**MUTANTS[spec.pop("like")], **spec}
         table[spec["name"]] = spec
         names.append(spec["name"])
     unknown = [name for name in names if name not in table]
