@@ -51,7 +51,8 @@ named.
 The IR drop and every path through an SRAM rest on the SRAM's typical-only
 Liberty and 8 mW per macro, so they are estimates. Coverage (100% of lines,
 99.5% of branches) and mutants (29 of 30, 19 of 20) are judged in CI and in
-the same sign-off run.
+the same sign-off run. The two surviving mutants are proved equal to the
+original by `make mutant-proof` (`runs/mutants.rst`).
 
 ## Status
 
