@@ -258,7 +258,7 @@ $(BUILD)/5_3_eco_%.spef: $(BUILD)/5_3_eco.odb flow/ipp/extract.tcl
 
 $(BUILD)/5_3_eco.stamp: $(BUILD)/5_route.odb $(BUILD)/5_route_ss.spef $(BUILD)/5_route_ff.spef FORCE
 	@$(STAMP) $@ -- $(BUILD)/5_route.odb $(BUILD)/5_route_ss.spef $(BUILD)/5_route_ff.spef \
-		flow/ipp/eco.tcl flow/lib/balance.tcl $(SDC_FILES) $(LAYOUT_COMMON)
+		flow/ipp/eco.tcl flow/lib/balance.tcl flow/lib/reroute.tcl $(SDC_FILES) $(LAYOUT_COMMON)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	ECO_FROM=5_route ECO_TO=5_3_eco $(OPENROAD) -log $(BUILD)/5_3_eco.log flow/ipp/eco.tcl
@@ -266,7 +266,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 # Second round, on the wires of the cells that the first one added
 $(BUILD)/5_4_eco.stamp: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_ss.spef $(BUILD)/5_3_eco_ff.spef FORCE
 	@$(STAMP) $@ -- $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_ss.spef $(BUILD)/5_3_eco_ff.spef \
-		flow/ipp/eco.tcl flow/lib/balance.tcl $(SDC_FILES) $(LAYOUT_COMMON)
+		flow/ipp/eco.tcl flow/lib/balance.tcl flow/lib/reroute.tcl $(SDC_FILES) $(LAYOUT_COMMON)
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_4_eco.stamp
 	ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD) -log $(BUILD)/5_4_eco.log flow/ipp/eco.tcl

@@ -94,9 +94,11 @@ at its pin.
 The band beside the line-buffer pins must stay below 60% placement density,
 so that the ECO finds room there. A partial placement blockage
 (``create_blockage -max_density``) cannot hold it, because the legalizer
-treats such a blockage as a full one. The global placer's target density of
-0.60 holds the whole core instead, and the floorplan check measures the
-density in a 60 um strip along each line-buffer pin edge.
+treats such a blockage as a full one. The global placer's target density
+holds the whole core instead, and the floorplan check measures the density
+in a 60 um strip along each line-buffer pin edge. The target is 0.45, below
+the band's 0.60, because the convolution's multipliers and adder tree fill
+their area to the target and their routing binds first.
 
 Pins
 ----

@@ -199,6 +199,16 @@ reset. Its minimum length is two periods of ``clk``. Every control register
 has an asynchronous reset, so the length only has to cover the release of
 the synchronizer, whose two stages are both cleared by the assertion.
 
+In the scan modes the tester drives ``rst_n`` like any other input, on the
+scan clock and with 0 ns of hold. The scan clock reaches the synchronizer
+and the first registers of the reset tree about 2.8 ns after the tester's
+edge at ss, later than ``rst_n`` does, and the scan flops ask 0.66 ns of
+removal time. The placement stage therefore puts one delay cell
+(``sky130_fd_sc_hd__dlygate4sd3_1``, 1.14 ns at ss and 0.42 ns at ff) behind
+the ``rst_n`` port buffer, in front of the synchronizer and the test-mode
+bypass. The functional bound of one pixel clock on ``rst_n`` keeps more than
+2 ns of slack with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -453,7 +463,9 @@ clock delay buffer (clkdlybuf4s15 to clkdlybuf4s50).
 The placement estimate of the wires is not exact, so the ECO stage balances
 the routed tree once more on the extracted wires. It first gives the latest
 branches a larger cell where the estimate chose a smaller one, and then
-slows the early branches as above.
+slows the early branches as above. There the clock gates keep their cells,
+because a new gate cell moves its pins and its scan enable net, which has
+about 100 pins across the convolution, would be routed again.
 
 The limits are 3.5 ns of insertion delay and 0.6 ns of skew at every corner,
 over every register and macro clock pin. A clock gate's clock pin is a point

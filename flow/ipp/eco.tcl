@@ -35,7 +35,10 @@ foreach inst [$block getInsts] {
 
 # Balance the clock tree on the extracted wires. Speed up the latest
 # branches first, then slow the early ones from the column nodes and pads
-# down to the taps, then the last stage and the taps again.
+# down to the taps, then the leaves and macro buffers and the taps again.
+# The clock gates keep the cells of the tree stage, because a new gate cell
+# moves its pins and so reroutes its scan enable net, which has over 100
+# pins in the densest part of the band.
 source flow/lib/balance.tcl
 set clock_balance_refresh {}
 set clock_levels [dict create]
@@ -46,7 +49,7 @@ foreach inst [$block getInsts] {
         dict lappend clock_levels 0 $name
     } elseif {[regexp {^clock_column((?:_[0-9]+)+)$} $name -> path]} {
         dict lappend clock_levels [expr {[llength [split [string trim $path _] _]] - 2}] $name
-    } elseif {[regexp {^clock_(leaf|macro)_} $name] || [string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^clock_(leaf|macro)_} $name]} {
         lappend clock_last $name
     }
 }
@@ -107,10 +110,46 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $output_buffers SRAM outputs buffered"
 
-# Repair with a margin, since sign-off's extraction reads a little higher
+# Repair with a margin, since sign-off's extraction reads a little higher.
+# Flops and clock gates keep their cells, for the same reason as above.
+set_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sdlclkp*}
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin [expr {$hold_margin / 2}] -max_utilization 70
+
+# Repair the round's own nets again on placement estimates. A net that the
+# repair made has no extracted wire, so its slew and load read as if it had
+# none. Every other net keeps its extracted wire and is held meanwhile.
+proc changed_nets {skipped_types} {
+    global block before
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni $skipped_types} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}
+set own_nets [changed_nets {POWER GROUND CLOCK}]
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $own_nets [$net getName]]} {
+        lappend held_nets [sta::find_net [$net getName]]
+    }
+}
+set_dont_touch $held_nets
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 15
+unset_dont_touch $held_nets
+puts "eco: [dict size $own_nets] nets of this round repaired on estimates"
 
 # Legalize only the new and resized cells, the new ones a site apart from
 # the rest, and leave every other cell where it was routed
@@ -138,20 +177,7 @@ puts "eco: [llength $added] cells added"
 
 # Take the wires off every net whose cells were added, moved or resized, so
 # that the router draws them afresh
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
+set touched [changed_nets {POWER GROUND}]
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -160,34 +186,14 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# Route the changed nets. The incremental router can stop on a pin that it
-# finds no access point for (DRT-1231), on a cell that the round did not
-# touch, although the full route reached that pin. Then take the wires off
-# every signal net and route the whole block again on the global route's
-# guides, as the full route does.
-proc route_changed {route_args} {
-    global block
-    if {![catch {detailed_route {*}$route_args} message]} {
-        return
-    }
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    puts "eco: a pin without access point stopped the incremental route, routing every net again"
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route {*}$route_args
-}
-
 # Route the changed nets and repair their antennas
-set route_args [list -output_drc $report_dir/$to_stage.drc.rpt -verbose 1]
-route_changed $route_args
+source flow/lib/reroute.tcl
+set route_args [list -verbose 1]
+set route_report $report_dir/$to_stage.drc.rpt
+route_changed $route_args $route_report
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas $diode_master -ratio_margin 10
-    route_changed $route_args
+    route_changed $route_args $route_report
 }
 check_antennas -report_file $report_dir/$to_stage.antenna.rpt
 

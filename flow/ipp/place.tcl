@@ -18,6 +18,36 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design
 
+# Delay rst_n behind its port buffer. In the scan modes rst_n is a tester
+# input held 0 ns after the edge, the scan clock reaches the synchronizer
+# 2.8 ns after the registers' mean, and its flops ask 0.66 ns of removal at
+# ss. A dlygate4sd3_1 adds 1.14 ns at ss and 0.42 ns at ff, and the
+# functional bound of 12 ns on rst_n keeps over 3 ns.
+set reset_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set block [ord::get_db_block]
+set port_buffer {}
+foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+    lappend port_buffer [$iterm getInst]
+}
+if {[llength $port_buffer] != 1} {
+    error "place: rst_n drives [llength $port_buffer] cells, not its port buffer alone"
+}
+set reset_net {}
+set reset_loads {}
+foreach iterm [[lindex $port_buffer 0] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set reset_net [$iterm getNet]
+    }
+}
+foreach iterm [$reset_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend reset_loads [sta::find_pin [$iterm getName]]
+    }
+}
+insert_buffer -buffer_cell $reset_delay_cell -net [sta::find_net [$reset_net getName]] \
+    -load_pins $reset_loads -buffer_name reset_delay -net_name reset_delayed
+puts "place: rst_n delayed by $reset_delay_cell to [llength $reset_loads] loads"
+
 # Legalize, with room beside each tie cell
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
