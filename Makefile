@@ -159,6 +159,26 @@ four-state-bad:
 		echo "four-state-bad: the check did not fail on the unknown tlast"; exit 1; \
 	fi
 
+# Equivalence proofs of the mutants that the benches leave alive, outside CI
+.PHONY: mutant-proof mutant-proof-bad
+PROOF_CORES ?= 12-13
+PROOF_MUTANTS ?= 92 22
+MUTANT_PROOF = python3 scripts/mutant_proof.py --cores $(PROOF_CORES)
+
+mutant-proof:
+	$(MUTANT_PROOF) --build $(CHECK_DIR)/mutant_proof $(PROOF_MUTANTS)
+
+# Show that the proof fails on a mutant that loses every frame end
+mutant-proof-bad:
+	@mkdir -p $(CHECK_DIR)/mutant_proof_bad
+	@$(MUTANT_PROOF) --build $(CHECK_DIR)/mutant_proof_bad --spec tests/cases/mutant_proof_bad/mutant.json \
+		> $(CHECK_DIR)/mutant_proof_bad/check.log 2>&1; status=$$?; cat $(CHECK_DIR)/mutant_proof_bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q "differs from the original" $(CHECK_DIR)/mutant_proof_bad/check.log; then \
+		echo "mutant-proof-bad: the proof failed as it must"; \
+	else \
+		echo "mutant-proof-bad: the proof did not fail on the observable mutant"; exit 1; \
+	fi
+
 # Feed points for the IR analysis, from the floorplan's met5 straps
 power-sources: $(BUILD)/2_floorplan.odb
 	$(OPENROAD_PYTHON) scripts/power_sources.py $(BUILD)/2_floorplan.odb signoff/ipp.toml --update
@@ -238,7 +258,7 @@ $(BUILD)/5_3_eco_%.spef: $(BUILD)/5_3_eco.odb flow/ipp/extract.tcl
 
 $(BUILD)/5_3_eco.stamp: $(BUILD)/5_route.odb $(BUILD)/5_route_ss.spef $(BUILD)/5_route_ff.spef FORCE
 	@$(STAMP) $@ -- $(BUILD)/5_route.odb $(BUILD)/5_route_ss.spef $(BUILD)/5_route_ff.spef \
-		flow/ipp/eco.tcl flow/lib/balance.tcl $(SDC_FILES) $(LAYOUT_COMMON)
+		flow/ipp/eco.tcl flow/lib/balance.tcl flow/lib/reroute.tcl $(SDC_FILES) $(LAYOUT_COMMON)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	ECO_FROM=5_route ECO_TO=5_3_eco $(OPENROAD) -log $(BUILD)/5_3_eco.log flow/ipp/eco.tcl
@@ -246,7 +266,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 # Second round, on the wires of the cells that the first one added
 $(BUILD)/5_4_eco.stamp: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_ss.spef $(BUILD)/5_3_eco_ff.spef FORCE
 	@$(STAMP) $@ -- $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_ss.spef $(BUILD)/5_3_eco_ff.spef \
-		flow/ipp/eco.tcl flow/lib/balance.tcl $(SDC_FILES) $(LAYOUT_COMMON)
+		flow/ipp/eco.tcl flow/lib/balance.tcl flow/lib/reroute.tcl $(SDC_FILES) $(LAYOUT_COMMON)
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_4_eco.stamp
 	ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD) -log $(BUILD)/5_4_eco.log flow/ipp/eco.tcl
