@@ -509,7 +509,8 @@ $(ECO1)/substitution.v: $(ECO1)/substitution.stamp
 
 # Splice, place, route and fill
 $(ECO1_FINAL).stamp: $(ECO1)/substitution.v FORCE
-	@$(STAMP) $@ -- $(ECO1_BASE)/6_final.odb $(ECO1)/substitution.v flow/ipp/eco1.tcl $(SDC_FILES) $(LAYOUT_COMMON)
+	@$(STAMP) $@ -- $(ECO1_BASE)/6_final.odb $(ECO1)/substitution.v flow/ipp/eco1.tcl flow/lib/reroute.tcl \
+		$(SDC_FILES) $(LAYOUT_COMMON)
 
 $(ECO1_FINAL).odb $(ECO1_FINAL).def $(ECO1_FINAL).v &: $(ECO1_FINAL).stamp
 	BUILD_DIR=$(ECO1_BASE) ECO_DIR=$(ECO1) ECO_STAGE=$(ECO1_STAGE) $(OPENROAD) -log $(ECO1_FINAL).log flow/ipp/eco1.tcl

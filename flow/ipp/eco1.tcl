@@ -308,34 +308,14 @@ dict for {name net} $touched {
 puts "eco1: [dict size $touched] nets to route"
 global_route -end_incremental
 
-# Route the changed nets. The incremental router can stop on a pin that it
-# finds no access point for (DRT-1231), on a cell that the ECO did not
-# touch, although the full route reached that pin. Then take the wires off
-# every signal net and route the whole block again on the global route's
-# guides, as the full route does.
-proc route_changed {route_args} {
-    global block
-    if {![catch {detailed_route {*}$route_args} message]} {
-        return
-    }
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    puts "eco1: a pin without access point stopped the incremental route, routing every net again"
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route {*}$route_args
-}
-
 # Route the changed nets and repair their antennas
-set route_args [list -output_drc $report_dir/$eco_stage.drc.rpt -verbose 1]
-route_changed $route_args
+source flow/lib/reroute.tcl
+set route_args [list -verbose 1]
+set route_report $report_dir/$eco_stage.drc.rpt
+route_changed $route_args $route_report
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas $diode_master -ratio_margin 10
-    route_changed $route_args
+    route_changed $route_args $route_report
 }
 check_antennas -report_file $report_dir/$eco_stage.antenna.rpt
 
