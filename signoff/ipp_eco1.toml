@@ -14,8 +14,6 @@ gds = "build/ipp_eco1/6_eco1.gds"
 start = "build/ipp/6_final.odb"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["met5"]
-except = ["eco1_*"]
-reason = "The ECO adds the substitution's multiplexers, select gates and select buffers (eco1_*) between the gather registers and their loads, and moves no other cell."
 
 # The specification allows one functional ECO of at most 300 cells added or moved.
 [[goal]]

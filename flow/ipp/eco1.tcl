@@ -67,36 +67,81 @@ for {set k 0} {$k < 4} {incr k} {
         [list "u_line_buffer.gather_uncorrectable\[$k\]" "u_line_buffer.flag_kept\[$k\]"]
 }
 
-# Sort a register's loads into the scan chain and the logic. A buffer counts
-# as scan when every sink behind it is a scan input or a diode.
-proc load_kind {iterm} {
-    set master [[$iterm getInst] getMaster]
-    set master_name [$master getName]
+# Kind of a register's load: its scan chain, its own hold loop through the
+# enable, a diode, a buffer, or the logic that the substitution feeds
+proc load_kind {iterm register_d} {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
         return scan
     }
     if {[string match *__diode_* $master_name]} {
         return diode
     }
-    if {![regexp {__(buf|clkbuf|dlygate|dlymetal)} $master_name]} {
-        return logic
+    if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} $master_name]} {
+        return buffer
     }
-    set kinds {}
-    foreach output [[$iterm getInst] getITerms] {
+    if {[reaches $inst $register_d 3]} {
+        return hold
+    }
+    return logic
+}
+
+# Whether a gate's output reaches a pin within a few gates
+proc reaches {inst target depth} {
+    foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
             continue
         }
         foreach sink [[$output getNet] getITerms] {
-            if {[$sink isInputSignal]} {
-                dict set kinds [load_kind $sink] 1
+            if {$sink eq $target} {
+                return 1
+            }
+            set next [$sink getInst]
+            if {$depth > 1 && [$sink isInputSignal] && [[$next getMaster] findMTerm CLK] eq "NULL"
+                    && [reaches $next $target [expr {$depth - 1}]]} {
+                return 1
             }
         }
     }
-    dict unset kinds diode
-    if {[dict size $kinds] != 1} {
-        error "eco1: buffer [[$iterm getInst] getName] drives [join [dict keys $kinds] { and }]"
+    return 0
+}
+
+# Split a register's loads, through its buffers, into those that move to
+# the substituted net and those that stay. A buffer that feeds only logic
+# moves whole. One that also feeds the scan chain or the hold loop stays
+# and gives up its logic loads.
+proc split_loads {net register_d} {
+    set moving {}
+    set kept 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        switch [load_kind $iterm $register_d] {
+            logic {
+                lappend moving $iterm
+            }
+            buffer {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lassign [split_loads [$output getNet] $register_d] behind behind_kept
+                    }
+                }
+                if {$behind_kept} {
+                    set kept 1
+                    lappend moving {*}$behind
+                } elseif {[llength $behind]} {
+                    lappend moving $iterm
+                }
+            }
+            diode {}
+            default {
+                set kept 1
+            }
+        }
     }
-    return [dict keys $kinds]
+    return [list $moving $kept]
 }
 
 # Move the logic loads of each register onto its substituted net. The
@@ -108,18 +153,25 @@ dict for {port names} $moved_from {
     if {$from eq "NULL"} {
         error "eco1: no net $from_name in the base database"
     }
-    set to [odb::dbNet_create $block [string map {[ \\[ ] \\]} $to_name]]
+    set register_d NULL
     foreach iterm [$from getITerms] {
-        if {![$iterm isInputSignal] || [load_kind $iterm] ne "logic"} {
-            continue
+        if {[$iterm isOutputSignal]} {
+            set register_d [[$iterm getInst] findITerm D]
         }
-        $iterm disconnect
-        $iterm connect $to
-        incr moved_loads
     }
-    if {[llength [$to getITerms]] == 0} {
+    if {$register_d eq "NULL"} {
+        error "eco1: $from_name is not driven by a register"
+    }
+    set to [odb::dbNet_create $block [string map {[ \\[ ] \\]} $to_name]]
+    set moving [lindex [split_loads $from $register_d] 0]
+    if {![llength $moving]} {
         error "eco1: $from_name has no logic load to move"
     }
+    foreach iterm $moving {
+        $iterm disconnect
+        $iterm connect $to
+    }
+    incr moved_loads [llength $moving]
     dict set base_net $port $to_name
 }
 puts "eco1: $moved_loads loads moved onto [dict size $moved_from] substituted nets"
