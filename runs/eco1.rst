@@ -1,0 +1,170 @@
+Layout ECO of eco1
+==================
+
+The eco1 layout starts from the base revision's final database and splices
+the line-buffer substitution between the gather registers and their loads.
+You build it with ``make eco1-layout`` once the base has its final database
+and parasitics (``make final spef``), and you sign it off with
+``make signoff-eco1``. This record covers the runs of the clean base build
+(the base before commit 42d3d73, which moved placement to 0.45 density and
+delayed ``rst_n``) on four threads. The eco1 layout was **not completed**:
+the detailed route ended with markers, so no routed database, GDS or
+sign-off verdict exists yet.
+
+Splice
+------
+
+``flow/ipp/eco1_logic.tcl`` cuts the substitution out of the patched
+``ipp_line_buffer.sv`` and maps it alone to sky130hd cells at ss. The base
+netlist ORs each uncorrectable bit into the flag bits 12 and 25 after the
+gather registers, and that OR stays. The substitution therefore reads the
+registers' own word in place of ``flagged_word``, and it gives the OR a new
+flag, ``flag_kept`` (the uncorrectable bit cleared where the word is
+replaced). Synthesis flattened ``flagged_word`` with buffer 0 in the top
+bits, so word k bit i is ``flagged_word[(3 - k) * 26 + i]``, which was
+confirmed by tracing each register back to its macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - ``mux2_1``
+     - 156
+   * - select and usable gates
+     - 13
+   * - ``buf_2`` on the six selects that drive a whole word
+     - 18
+   * - Total added
+     - 187
+
+``flow/ipp/eco1.tcl`` moves the logic loads of the 104 word nets and the four
+uncorrectable nets onto the new nets. The scan chain's SCD pins, diodes and
+each register's hold loop through its enable stay on the register, and a
+buffer that feeds both kinds stays and gives up only its logic loads. The
+first version moved the hold loops too (316 loads), and sign-off's
+equivalence then failed on 108 registers. With the loop kept, 261 loads move
+and equivalence passes.
+
+The new cells start at the centre of the cells they connect to and are
+legalized with every other cell locked. Legalization displaced them by 27.5
+um at most, and no unchanged cell moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells added
+     - 187
+   * - Cells moved
+     - 0
+   * - Cells removed
+     - 0
+   * - Nets to route (nets of the new cells)
+     - 299
+
+Routing
+-------
+
+The route was run with ``make eco1-layout CORES=8-11 THREADS=4`` at commit
+5c4dd69, on the first splice (316 loads moved). The library's incremental
+route stopped twice on DRT-1231 at registers that the ECO did not touch,
+and rerouted each pin's net::
+
+    [ERROR DRT-1231] Pin u_registers.count\[3\]$_DFF_PN0_/RESET_B does not have access point
+    [ERROR DRT-1231] Pin u_registers.trailer_word\[113\]$_DFFE_PN0P_/RESET_B does not have access point
+
+It then ended at 3,709 markers after 64 iterations. Rerouting the 861 marked
+nets and then every signal net gave the same 3,709 markers in a report of
+the same size, and check_antennas then found 123 nets (208 pins). The run was
+stopped there, about 65 minutes in, because another full route and the
+antenna rounds did not fit the time left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - Count
+   * - Short
+     - 3,220
+   * - Metal spacing
+     - 485
+   * - Cut spacing
+     - 2
+   * - Cut short
+     - 2
+
+Of the markers, 2,377 involve a net of the ECO, 1,277 only untouched nets and
+55 a supply net. They lie between x = 1,108 and 2,513 um and y = 452 and
+1,477 um, which is the area between the four buffers' gather registers that
+the new nets cross. About 1,640 sit on a 48.3 um (7 gcell) grid, where the
+router also reports false markers. The cause of the rest is not known.
+Because a full route converged to the identical marker set, the global
+route's guides for the new nets are the first suspect. The incremental
+global route reported nothing, and its congestion was not checked.
+
+Slack of the substitution paths
+-------------------------------
+
+``flow/ipp/eco1_timing.tcl`` reports the worst path from the gather
+registers into the logic, leaving out the scan hops and each register's own
+enable loop. It was run on the base with its extracted wires at commit
+60326de (``make eco1-timing`` runs it on both revisions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - eco1
+     - Path (base)
+   * - Setup at ss
+     - +4.312 ns
+     - not measured
+     - ``gather_in_frame[2]`` to ``u_lb3.macro_data_in[17]``
+   * - Hold at ff
+     - +0.276 ns
+     - not measured
+     - ``flagged_word[33]`` to ``hold_data[3][7]``
+
+Note that ``gather_in_frame[2]`` already drives its wire at 1.04 ns of slew,
+and eco1 adds the usable gates of buffers 2 and 3 to it.
+
+Sign-off
+--------
+
+The whole sign-off did not run. ``equiv`` and ``frozen`` were run on the
+placed, unrouted database of the corrected splice, with a copy of
+``signoff/ipp_eco1.toml`` that names it (``signoff run ... --only
+equiv,frozen``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - equiv
+     - PASS, 6 of 6 items, against the patched RTL's netlist with
+       ``scan_en`` = 0
+   * - frozen
+     - FAIL, 7 of 8 items. Placement, clock tree, pins, pin order, outline,
+       ports and met5 are unchanged. The entry ``except = ["eco1_*"]``
+       matched no change, because added cells break none of the kept
+       kinds, so it was taken out of the configuration.
+
+The frozen figures were ``cells_added=187 cells_removed=0 cells_resized=0
+cells_moved=0``, so the goal ``eco1_cells`` (added plus moved, at most 300)
+would read 187. A ``make signoff-eco1`` started without the layout passed
+design, bench, coverage, mutants and size, and every check that reads the
+layout failed for want of ``build/ipp_eco1/6_eco1.odb``.
+
+Open
+----
+
+- The detailed route of the new nets, with its antenna repair. Check the
+  incremental global route's congestion along the new nets first.
+- The eco1 layout, GDS, parasitics, hand-off views, slack after the ECO
+  and the whole ``make signoff-eco1`` with the own checks.
+- The splice was made on the base before commit 42d3d73. It must be run
+  again on the base that the current flow builds.
