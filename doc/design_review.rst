@@ -65,8 +65,12 @@ First review
      - The gather stage feeds both the window and the write-back, with each
        word's uncorrectable and row-in-frame bits registered beside it. The
        neighbour order is fixed in the specification (ECO provision).
-     - ``test=memories`` for the base revision; the ECO revision's tests
-       come with the ECO
+     - ``test=memories`` for the base revision. In eco1,
+       ``test=eco_double,revision=eco1`` (double errors in each buffer at
+       the frame top and mid-frame, one buffer hit twice in a frame, the
+       same word hit in two neighbouring buffers) and
+       ``test=eco_neighbours,revision=eco1`` (both neighbours unusable,
+       an error in the word that would supply the replacement)
    * - R6
      - A crop of rows 0 to 99 at H = 1024 sent the trailer early, so later
        errors moved into the next frame's trailer
@@ -144,14 +148,19 @@ Second review
        because the filler that ``u_lb0`` returns at row H+1 was written one
        row earlier with fresh check bits and the border replaces that row.
        It is checked in the ECO revision, where the filler would otherwise
-       become a replacement. The lower bound is covered by
-       ``test=memories`` from the power-up contents.
+       become a replacement, by ``test=eco_neighbours,revision=eco1`` at
+       r = H+1. The lower bound is covered by ``test=memories`` from the
+       power-up contents.
    * - S4
      - The ECO did not say which neighbour gives the replacement for
        ``u_lb1`` and ``u_lb2``
      - medium
      - The order is fixed in the specification (ECO provision).
-     - not built yet; the ECO revision's tests
+     - ``test=eco_double,revision=eco1`` (``u_lb1`` takes ``u_lb0`` and
+       ``u_lb2`` takes ``u_lb1`` while the other neighbour is usable) and
+       ``test=eco_neighbours,revision=eco1`` (``u_lb1`` falls back to
+       ``u_lb2`` and ``u_lb2`` to ``u_lb3``); the model's tests show that
+       the reversed order changes both runs' expected output
    * - S5
      - The counts were copied before the last binning reads were decoded,
        and the defect list read ahead for the next frame was counted in the

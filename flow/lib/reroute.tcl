@@ -42,12 +42,42 @@ proc reroute_marker_nets {report} {
     return $nets
 }
 
+# Nets of the markers that the router's checker finds on the wires as they
+# are, above li1. The router's report after a route can hold markers on the
+# edges of its 48.3 um tiles that the wires do not have, and the checker
+# finds li1 markers inside cells on every routed database, the full route's
+# included, where sign-off's deck finds none.
+proc reroute_checked_nets {report} {
+    drt::check_drc -output_file $report
+    set nets {}
+    set count 0
+    set sources {}
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^violation type} $line]} {
+            set sources {}
+        } elseif {[regexp {^\s*srcs:} $line]} {
+            set sources [regexp -all -inline {net:(\S+)} $line]
+        } elseif {[regexp {on Layer (\S+)} $line -> layer] && $layer ne "li1"} {
+            incr count
+            foreach {all name} $sources {
+                if {$name ni {VDD VSS} && $name ni $nets} {
+                    lappend nets $name
+                }
+            }
+        }
+    }
+    close $channel
+    puts "reroute: the checker finds $count markers above li1"
+    return $nets
+}
+
 # Route the nets that have no wires and keep the others. The router can
 # stop on a pin that has no access point inside its window (DRT-1231), on
 # a net whose kept wire reaches the pin where the new access points do not.
 # That net loses its wire, and if the same pin stops the router again, the
-# nets around it too, wider on each try. Where the route ends with markers,
-# the marked nets lose their wires and are routed again once.
+# nets around it too, wider on each try. Where the checker then finds
+# markers, their nets lose their wires and are routed again once.
 proc route_changed {route_args report} {
     global block
     set reaches {2.0 8.0 24.0}
@@ -80,9 +110,9 @@ proc route_changed {route_args report} {
             puts "reroute: no access point at $pin again, $cleared nets within $reach um routed again"
             continue
         }
-        set marked [reroute_marker_nets $report]
+        puts "reroute: the router reports [llength [reroute_marker_nets $report]] nets with markers"
+        set marked [reroute_checked_nets $report.checked]
         if {![llength $marked]} {
-            puts "reroute: no markers left"
             return
         }
         if {$marker_rounds == 1} {

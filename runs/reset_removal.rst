@@ -1,0 +1,43 @@
+Removal at the reset synchronizer in the scan modes
+===================================================
+
+The clean run at commit b6a843e left three removal misses in ``shift`` and
+``capture``, the same in both modes (sign-off, ``timing/shift/ss_100C_1v60/hold.rpt``)::
+
+    Startpoint: rst_n (input port clocked by scan_clk)
+    Endpoint: u_reset_sync.first_stage$_DFF_PN0_
+              (removal check against rising-edge clock scan_clk)
+      2.6230 ^ input external delay
+      2.6579 ^ rst_n (in)
+      2.8830 ^ input5537/X (sky130_fd_sc_hd__buf_6)
+      2.8962 ^ u_reset_sync.first_stage$_DFF_PN0_/RESET_B (sky130_fd_sc_hd__sdfrbp_1)
+      ...
+      2.8363 ^ u_reset_sync.first_stage$_DFF_PN0_/CLK (sky130_fd_sc_hd__sdfrbp_1)
+      0.6577    3.5440   library removal time
+                        -0.6478   slack (VIOLATED)
+
+The second stage missed by the same amount, and ``cfg_coefficients[13]``,
+the first register behind the test-mode bypass multiplexer, by 0.083 ns.
+
+Diagnosis
+---------
+
+In the scan modes the limits time ``rst_n`` as a tester input on
+``scan_clk`` with 0 ns of hold, counted from the registers' mean clock
+arrival (2.62 ns at ss). ``rst_n`` reached the synchronizer through its port
+buffer alone, 0.27 ns later, while the synchronizer's leaf was 0.21 ns later
+than the mean and the scan flop asks 0.66 ns of removal. The functional mode
+does not see the check, because there ``rst_n`` is asynchronous, bounded by
+one pixel clock and released through the synchronizer. The flow's repair
+works in the functional mode, so it never saw the miss.
+
+Fix
+---
+
+The placement stage (``flow/ipp/place.tcl``) finds the port buffer of
+``rst_n`` and puts one ``sky130_fd_sc_hd__dlygate4sd3_1`` behind it, in
+front of all three of its loads: both synchronizer stages and the bypass
+multiplexer. Its delay, read with ``report_dcalc`` on the clean run's
+database, is 1.14 ns at ss, 0.60 ns at tt and 0.42 ns at ff, against misses
+of 0.648, 0.297 and 0.186 ns. The functional bound of 12.0 ns on ``rst_n``
+had 3.56 ns of slack at the synchronizer in the clean run.
