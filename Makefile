@@ -555,7 +555,7 @@ eco1-four-state: eco1-layout
 # that fails must stand in signoff/pending under its target's name.
 ECO1_SIGNOFF_OUT ?= build/so_eco1
 
-signoff-eco1: eco1-layout
+signoff-eco1: eco1-layout eco1-synth
 	@failed=""; \
 	taskset -c $(CORES) signoff run signoff/ipp_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) \
 		|| failed=" signoff"; \
