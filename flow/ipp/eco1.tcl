@@ -371,7 +371,10 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $report_dir/$eco_stage.antenna.rpt
 
-# Fill the rows again
+# Fill the rows again. The padding only kept room while the new cells were
+# legalized, and a filler beside a padded cell would fail its check.
+set_placement_padding -masters $tie_master -left 0 -right 0
+set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 0 -right 0
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
