@@ -204,10 +204,10 @@ scan clock and with 0 ns of hold. The scan clock reaches the synchronizer
 and the first registers of the reset tree about 2.8 ns after the tester's
 edge at ss, later than ``rst_n`` does, and the scan flops ask 0.66 ns of
 removal time. The placement stage therefore puts one delay cell
-(``sky130_fd_sc_hd__dlygate4sd3_1``, 1.14 ns at ss and 0.42 ns at ff) behind
-the ``rst_n`` port buffer, in front of the synchronizer and the test-mode
-bypass. The functional bound of one pixel clock on ``rst_n`` keeps more than
-2 ns of slack with it.
+(``sky130_fd_sc_hd__dlygate4sd3_1``, 1.14 ns at ss and 0.42 ns at ff) in
+front of the synchronizer's two flops and marks it dont_touch, so that the
+later timing repair keeps it. The functional bound of one pixel clock on
+``rst_n`` keeps more than 2 ns of slack with it.
 
 .. list-table::
    :header-rows: 1

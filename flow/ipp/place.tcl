@@ -18,35 +18,33 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design
 
-# Delay rst_n behind its port buffer. In the scan modes rst_n is a tester
-# input held 0 ns after the edge, the scan clock reaches the synchronizer
-# 2.8 ns after the registers' mean, and its flops ask 0.66 ns of removal at
-# ss. A dlygate4sd3_1 adds 1.14 ns at ss and 0.42 ns at ff, and the
-# functional bound of 12 ns on rst_n keeps over 3 ns.
+# Delay rst_n to the reset synchronizer's flops. In the scan modes rst_n is
+# a tester input held 0 ns after the edge, the scan clock reaches the
+# synchronizer 2.8 ns after the registers' mean, and its flops ask 0.66 ns
+# of removal at ss. A dlygate4sd3_1 adds 1.14 ns at ss and 0.42 ns at ff.
+# It is marked dont_touch, because the clock tree stage's timing
+# repair took it out as a buffer.
 set reset_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set block [ord::get_db_block]
-set port_buffer {}
-foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
-    lappend port_buffer [$iterm getInst]
-}
-if {[llength $port_buffer] != 1} {
-    error "place: rst_n drives [llength $port_buffer] cells, not its port buffer alone"
-}
 set reset_net {}
 set reset_loads {}
-foreach iterm [[lindex $port_buffer 0] getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set reset_net [$iterm getNet]
+foreach inst [$block getInsts] {
+    if {[string match $reset_sync_pattern [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
+        set reset_net [[$inst findITerm RESET_B] getNet]
+        lappend reset_loads [sta::find_pin "[$inst getName]/RESET_B"]
     }
 }
-foreach iterm [$reset_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend reset_loads [sta::find_pin [$iterm getName]]
-    }
+if {[llength $reset_loads] != 2} {
+    error "place: found [llength $reset_loads] reset synchronizer flops, not 2"
 }
 insert_buffer -buffer_cell $reset_delay_cell -net [sta::find_net [$reset_net getName]] \
     -load_pins $reset_loads -buffer_name reset_delay -net_name reset_delayed
-puts "place: rst_n delayed by $reset_delay_cell to [llength $reset_loads] loads"
+foreach inst [$block getInsts] {
+    if {[string match reset_delay* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+puts "place: rst_n delayed by $reset_delay_cell to the synchronizer"
 
 # Legalize, with room beside each tie cell
 set_placement_padding -masters $tie_master -left 1 -right 1
