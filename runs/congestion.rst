@@ -61,5 +61,8 @@ commit 42d3d73. The band beside the line-buffer pins stays under the ECO's
 0.60, which the floorplan check measures.
 
 Not done: the gather stage's slack at the global route was not measured in
-this run, because the query over its 142 registers did not finish in the
-time given. It is read in the clean run at commit 42d3d73.
+either run, because a query over its 142 registers did not finish in the
+time given. On the routed database of the earlier clean run (0.60), with
+extracted wires, the worst path from the gather registers into the logic
+has +4.312 ns at ss (``make eco1-timing``, ``runs/eco1.rst``); at 0.45 it
+has not been read.

@@ -168,3 +168,60 @@ Open
   and the whole ``make signoff-eco1`` with the own checks.
 - The splice was made on the base before commit 42d3d73. It must be run
   again on the base that the current flow builds.
+
+Route judged by the checker, and sign-off
+-----------------------------------------
+
+With the library's routine judging a route by the router's checker on the
+saved wires (commit a121f51) and the fill padding cleared (commit ed1c3f7),
+``make eco1-layout THREADS=4 CORES=8-11`` ran through on the same earlier
+base. The incremental route of the 299 nets stopped twice on DRT-1231 and
+passed with one net each; the router then reported 541 nets with markers,
+on which the checker found none above li1. Three antenna rounds added 174
+diodes (84, 20 and 3 nets) and left one net. The ECO script counts 361
+cells with the diodes; sign-off counts 187 added, 0 moved, 0 removed and 0
+resized, and the goal of at most 300 passes.
+
+``make signoff-eco1 THREADS=4 CORES=8-11`` on that build::
+
+    SIGNOFF FAIL ipp_eco1 (not signed off): 26 passed; failed: antenna, slack, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - equiv, frozen (placement, clock tree, pins, pin order, outline, ports, met5), goals
+     - pass
+   * - bench (12 runs), coverage, mutants, gate-level simulation
+     - pass
+   * - DRC (236 rules), LVS, routing, IR drop (0.227%)
+     - pass
+   * - setup, func, ss
+     - -6.898 ns, ``gather_in_frame[2]`` to ``u_lb2.macro_data_in[31]``, 239 endpoints
+   * - setup, func, tt / ff
+     - +2.549 / +4.427 ns
+   * - hold, func, ss / tt / ff
+     - +0.390 / +0.170 / +0.073 ns
+   * - removal in the scan modes
+     - -0.637 ns at ss, the base's miss
+   * - slew and capacitance
+     - 816 pins over at ss, worst ``eco1_089/Y`` 6.4 ns, ``eco1_222/Y`` 182 fF
+   * - antenna
+     - ``u_line_buffer.flagged_word[0]`` on met1 at ``eco1_087/A1``, ratio 522
+   * - record
+     - no row for ``ipp_eco1`` in ``runs/signoff.csv``
+
+The setup and slew misses have one cause. The substitution's selects and
+usable bits (``eco1_089``, ``eco1_222`` and their kind) each drive up to 52
+multiplexers across all four buffers' gather registers through a single
+small gate, and the script repairs neither slew nor timing on the nets that
+it makes. A ``repair_design`` and ``repair_timing`` on the ECO's own nets,
+with every other net held, is the next step, and it must keep the cell
+count under 300.
+
+Of the own checks, the scan shift (8 chains) and the four-state simulation
+pass on eco1. The floorplan check fails, because it was written for a
+placed database and reads the filled, routed one wrongly (91.6% density
+beside the line-buffer pins with the fill, every net off the routing
+layers, 7 chain starts). The clock report was not reached.

@@ -41,3 +41,21 @@ multiplexer. Its delay, read with ``report_dcalc`` on the clean run's
 database, is 1.14 ns at ss, 0.60 ns at tt and 0.42 ns at ff, against misses
 of 0.648, 0.297 and 0.186 ns. The functional bound of 12.0 ns on ``rst_n``
 had 3.56 ns of slack at the synchronizer in the clean run.
+
+Result
+------
+
+The clean run at commit 42d3d73 still missed by 0.688 ns at ss, -0.341 ns
+at tt and -0.215 ns at ff on the two synchronizer flops. The cell was in
+``3_place.odb`` (``reset_delay6466``) and gone from ``4_cts.odb``: the
+clock tree stage's setup repair, which starts with 1,674 failing endpoints
+before the tree's latency is balanced, removed one buffer
+(``RSZ-0059 Removed 1 buffers``), and that was the delay cell. The
+multiplexer branch passed without it in that layout.
+
+From commit 38f4462 the placement stage puts the cell in front of the two
+synchronizer flops alone and marks it dont_touch, which the resizer honours.
+A placement run from that run's global placement showed the cell in place
+and marked (``reset_delay6466``, between ``net6169`` and
+``reset_delayed6458``). No whole run has been made with it yet, so the
+removal figures after the fix are not measured.

@@ -16,6 +16,13 @@ first sign-off,sign-off,-2.449,-3630,0.031,0,442,2690499,signoff.rst
 ECO on the routed database,sign-off,-3.159,-4308,0.055,0,0,2693782,signoff.rst
 clean run placement,detailed placement,0.957,0,-3.009,,,2677025,signoff_clean.rst
 inverter clock tree on the clean run's placement,clock tree,0.042,0,0.090,,,2694325,clock_tree.rst
-clean run global route,global route,0.026,0,0.105,0,,2701507,signoff_clean.rst
-clean run after two ECO rounds,GDS,0.354,0,0.051,0,0,2701699,signoff_clean.rst
-clean make signoff,sign-off,0.340,0,-0.648,0,0,2701699,signoff_clean.rst
+clean run at b6a843e global route,global route,0.026,0,0.105,0,,2701507,signoff_first_clean.rst
+clean run at b6a843e after two ECO rounds,GDS,0.354,0,0.051,0,0,2701699,signoff_first_clean.rst
+clean make signoff at b6a843e,sign-off,0.340,0,-0.648,0,0,2701699,signoff_first_clean.rst
+placement density 0.45 global route,global route,0.026,0,0.102,0,,2703148,congestion.rst
+placement density 0.45 detailed route,detailed route,,,,0,0,,congestion.rst
+clean run at 42d3d73 placement,placement,0.474,,-3.033,,,,signoff_clean.rst
+clean run at 42d3d73 global route,global route,0.026,0,0.102,0,,2703148,signoff_clean.rst
+clean run at 42d3d73 after two ECO rounds,GDS,0.439,0,0.037,0,0,2704385,signoff_clean.rst
+clean make signoff at 42d3d73,sign-off,0.350,0,-0.688,0,0,2704385,signoff_clean.rst
+eco1 layout on the b6a843e base,sign-off,-6.898,,-0.637,0,0,,eco1.rst

@@ -1,58 +1,81 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff`` was run in a fresh clone of the repository, with an empty
-``build/``, on 8 threads. The clone was taken at commit 930bbe7 and brought
-forward with ``git pull`` seven times, mostly after a run had shown a fault
-in a stage script, and ``make signoff`` was started again. Each stage was
-rebuilt from the first one whose inputs had changed, as the content stamps
-decided: synthesis, floorplan and placement ran once, at 930bbe7, and every
-stage from the clock tree on ran last at commit 7ea0a52. The final
-``make signoff`` ran at commit b6a843e, which changed only the pending list,
-and rebuilt nothing. The verdict::
+``make signoff THREADS=8 CORES=0-7 SIDE_CORES=12-14`` was run once in a
+fresh clone at commit 42d3d73, with an empty ``build/``, and nothing was
+pulled during the run. ``make record`` was then run in the same clone on the
+same build, which wrote ``runs/signoff.csv``. The verdicts::
 
-    SIGNOFF OPEN ipp (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    make signoff: SIGNOFF FAIL ipp (not signed off): 25 passed; failed: antenna, electrical, record; open: slack; not applicable: lock, frozen, rebuilt, levels, faults
+    make record:  SIGNOFF FAIL ipp (not signed off): 25 passed; failed: antenna, electrical; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The project's own checks that ``make signoff`` runs after the command all
 passed: the clock report, the floorplan check, the scan shift through all
-eight chains of the final netlist, and the four-state simulation. The lock
-check had nothing to compare in the clone, and ``signoff lock`` passes in the
-project's own checkout.
+eight chains of the final netlist, and the four-state simulation.
 
-The faults that the five restarts fixed:
+What failed:
+
+- slack, open on its pending rows. Removal in ``shift`` and ``capture`` at the
+  reset synchronizer's two flops, -0.688 ns at ss. The delay cell that the
+  placement stage put in front of them was taken out again by the clock tree
+  stage's setup repair (``RSZ-0059 Removed 1 buffers``), so the path was as
+  before. From commit 38f4462 the cell stands in front of the synchronizer
+  alone and is marked dont_touch (``runs/reset_removal.rst``).
+- electrical, only because two pending rows had nothing left under them:
+  the slew and load miss of the earlier run is gone
+  (``runs/eco_electrical.rst``). The rows are removed.
+- antenna, two nets on met2 over the ratio of 400 (``_06006_`` at 588,
+  ``net5286`` at 1,675). The second ECO round ended its three antenna rounds
+  with them, and each of its routes had routed the whole block again after
+  the router's end-of-route report (``runs/eco_route.rst``).
+- record, in the ``make signoff`` run only: the wire length had grown 5.7%
+  with the lower placement density, against the earlier record.
+
+Stage times
+-----------
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Fault
-     - Fix
+     - Time (h:mm:ss)
+   * - synthesis
+     - 0:00:22
+   * - floorplan and power grid
+     - 0:00:06
+   * - global placement, scan replacement and stitching
+     - 0:04:27
+   * - detailed placement
+     - 0:00:31
    * - clock tree
-     - The first inverter tree, built on the old placement, still had 0.57 ns
-       of skew on placement estimates.
-     - Leaves and gate clones sized by load, balancing that keeps only the
-       swaps that delay a branch (``runs/clock_tree.rst``).
-   * - ECO
-     - The incremental detailed route stopped on DRT-1231, a reset pin of a
-       register that the round had not touched.
-     - A stop takes every signal wire off and routes the block again on
-       the global route's guides. Both rounds needed it, at about 20
-       minutes each.
-   * - clock tree
-     - Every clock net carried its cell's name, and the SPEF reader dropped
-       their parasitics (STA-1652), so the routed tree read 1 ns short.
-     - Clock nets are named after their cell with ``_clock`` added.
-   * - ECO
-     - The western column's registers came out 0.35 ns early on the routed
-       wires.
-     - The ECO balances the tree again on the extracted wires.
+     - 0:03:18
+   * - global route
+     - 0:02:31
+   * - detailed route
+     - 0:20:29
+   * - first ECO round, with its extraction
+     - 1:25:45
+   * - second ECO round, with its extraction
+     - 1:20:58
+   * - fill, GDS and extraction at three corners
+     - 0:00:44
+   * - signoff and the own checks
+     - 0:19:35
+   * - whole ``make signoff``
+     - 3:39:12
+
+The two ECO rounds took most of the run, because the routine at this
+commit chased the router's end-of-route markers: each route of a round
+ended with the same count whether it was incremental or of the whole
+block (1,349 in the first round), and the checker on the saved wires found
+none of them. The routine at commit a121f51 judges a route by that checker.
 
 Slack
 -----
 
-Worst slack from sign-off's own extraction, with 5% OCV and the uncertainty
-of the limits. Recovery and removal are included in the setup and hold
-columns where they are worse.
+Worst slack from sign-off's own extraction, with 5% OCV and the
+uncertainty of the limits. Recovery and removal are included where they
+are worse.
 
 .. list-table::
    :header-rows: 1
@@ -61,60 +84,37 @@ columns where they are worse.
      - Corner
      - Setup (ns)
      - Hold (ns)
-     - Worst setup path
    * - func
      - ss_100C_1v60
-     - +0.340
-     - +0.380
-     - ``decoded_row[4]`` to ``u_substitution.held_entry[0][8]``
+     - +0.350
+     - +0.419
    * - func
      - tt_025C_1v80
-     - +3.369
-     - +0.165
-     - ``scan_in[2]`` to ``u_line_buffer.generate_active`` (SCD)
+     - +3.537
+     - +0.149
    * - func
      - ff_n40C_1v95
-     - +4.427
-     - +0.070
-     - ``u_col_offset`` ``dout0[0]`` to ``u_correction.offset_word[0]``
+     - +4.230
+     - +0.065
    * - shift and capture
      - ss_100C_1v60
-     - +25.770
-     - **-0.648** (removal)
-     - ``m_axis_tdata[6]`` output
+     - +25.698
+     - **-0.688** (removal)
    * - shift and capture
      - tt_025C_1v80
-     - +28.691
-     - **-0.297** (removal)
-     - ``m_axis_tdata[6]`` output
+     - +28.659
+     - **-0.341** (removal)
    * - shift and capture
      - ff_n40C_1v95
-     - +29.657
-     - **-0.186** (removal)
-     - ``m_axis_tdata[6]`` output
-
-The worst hold path in every mode is ``s_axis_tdata[0]`` to
-``decoded_value[0]`` (+0.070 ns in func at ff). The scan modes now time
-``rst_n`` as a tester input on the 8.0 ns budget, and recovery passes with
-28.0 ns at ss, against -3.159 ns under the earlier 12.0 ns bound. Removal
-fails at the reset synchronizer's flops alone::
-
-    fail removal/shift/ss_100C_1v60: -0.64778 ns (at least 0), rst_n to u_reset_sync.first_stage$_DFF_PN0_/RESET_B; 3 of 1806 endpoints miss
-
-``rst_n`` reaches those flops through one port buffer (2.90 ns after the
-tester's edge), while the scan clock reaches them at 2.84 ns and an
-sdfrbp_1 asks 0.66 ns of removal at ss. The other 1,803 reset pins lie
-behind the bypass multiplexer and the reset tree and pass. A delay cell of
-about 1 ns at ss on the branch to the synchronizer fixes it, and costs
-nothing in func, where ``rst_n`` has its 12.0 ns bound to those pins alone.
+     - +29.645
+     - **-0.215** (removal)
 
 Clocks
 ------
 
-signoff's clock check passes in every mode: clock-pin slew at tt 134.7 ps
-(at most 150), port registers within 0.289 ns of the mean at ss (at most
-0.5), spread over registers 0.442 ns. The project's clock report on the same
-database:
+signoff's clock check passes in every mode: clock-pin slew at tt 131.2 ps
+(at most 150), port registers within 0.173 ns of the mean at ss (at most
+0.5). The project's clock report on the same database:
 
 .. list-table::
    :header-rows: 1
@@ -126,37 +126,23 @@ database:
      - Gate clock pins (ns)
      - SRAM pin transition (ns)
    * - ss
-     - 2.894
-     - 2.735
-     - 0.463
-     - 2.152 to 2.451
-     - 0.090
+     - 3.003
+     - 2.786
+     - 0.454
+     - 2.236 to 2.474
+     - 0.076
    * - tt
-     - 1.629
-     - 1.540
-     - 0.298
-     - 1.224 to 1.405
-     - 0.056
+     - 1.671
+     - 1.563
+     - 0.266
+     - 1.256 to 1.418
+     - 0.046
    * - ff
-     - 1.106
-     - 1.040
-     - 0.219
-     - 0.827 to 0.960
-     - 0.041
-
-Electrical
-----------
-
-One net is over. The second ECO round's ``repair_design`` put a clkbuf_1
-(``wire6370``) behind the port buffer ``input5561`` to drive 27 loads, at a
-time when the new net had no parasitics, and the antenna repair after it
-added diodes on the same net::
-
-    slew/func/ss_100C_1v60: 28 pins over; worst ANTENNA_2406/DIODE 4.08 ns (at most 1.5)
-    capacitance/func/ss_100C_1v60: 1 pins over; worst wire6370/X 224 fF (at most 81.49)
-
-The ECO should repair slew and capacitance once more on placement estimates
-of the nets it made, after the SPEF-based timing repair.
+     - 1.131
+     - 1.053
+     - 0.186
+     - 0.855 to 0.966
+     - 0.035
 
 Layout
 ------
@@ -167,36 +153,37 @@ Layout
    * - Figure
      - Value
    * - Die
-     - 3,049.80 x 1,906.72 um (5.815 mm\ :sup:`2`), 45.0% at the start
-   * - Cells placed (with taps, fill aside)
-     - 37,900, 369,325 um\ :sup:`2` of cells
+     - 3,049.80 x 1,906.72 um (5,815,115 um\ :sup:`2`, goal at most
+       5,816,000), 45.0% at the start
+   * - Cells
+     - 33,632 after synthesis, 38,295 placed with taps (fill aside),
+       372,011 um\ :sup:`2`
    * - Utilization, routed
-     - 47.3%
+     - 47.4%
    * - Wire
-     - 1.85 m on met1 to met4, 288,546 vias, 0 router violations
+     - 1.95 m on met1 to met4, 292,002 vias, 0 routing violations
    * - DRC
      - 0 markers (236 KLayout rules)
    * - LVS
-     - clean, 466,398 instances and 37,891 nets compared
+     - clean, 465,795 instances, 38,030 nets and 61 ports compared
    * - IR drop, fed at the met5 strap ends
-     - 0.225% on VDD (4.06 mV), 0.223% on VSS (4.02 mV)
+     - 0.216% on VDD (3.89 mV), 0.217% on VSS (3.90 mV)
    * - Power on the workload (estimate)
-     - 121.3 mW, 82.6 mW of it in the SRAMs, 12.8 mW in the clock
+     - 121.5 mW, 82.6 mW of it in the SRAMs, 13.0 mW in the clock
 
-The second ECO round's router ended with 431 markers of its own (368 met1
-shorts and 63 spacing markers, near ``u_col_offset``), which it did not clear
-in 64 iterations. Sign-off's routing check, the kit's DRC deck and LVS found
-none in the final database and GDS, and the markers were not examined
-further.
+The bench (15 items), coverage (100% of lines, 99.46% of branches),
+mutants (29 of 30, 19 of 20), equivalence, crossings, gate-level
+simulation, power grid and the goals (throughput 1000, latency excess 15,
+die area) pass. The lock check has nothing to compare in a clone outside
+the project's folder, and ``signoff lock`` passes in the project's checkout.
 
 The IR drop, the power and every path through an SRAM rest on the SRAM's
 typical-only Liberty and 8 mW per macro, so they are estimates.
 
-Next
-----
+Not run
+-------
 
-A delay cell on ``rst_n``'s branch to the reset synchronizer, and a last
-slew and capacitance repair in the ECO on estimated wires of the new nets.
-The clock tree stage keeps its own copy of the balancing procedures, which
-``flow/lib/balance.tcl`` now holds in a newer form for the ECO, and should
-source that file at its next rebuild.
+No whole run has been made at commit 38f4462 or later, so the dont_touch
+delay cell and the ECO routine that judges routes by the checker have not
+been through the flow together. The earlier clean run at commit b6a843e is
+in ``runs/runs.csv``.

@@ -17,44 +17,49 @@ The routed layout from `make layout-image`: the SRAM macros in grey, the logic
 cells in blue, and the signal wiring on met1 and met2 in green, met3 in orange
 and met4 in red. Fill, taps and the power grid are left out.
 
-The block is **not signed off**. `make signoff` from a clean checkout gives
-SIGNOFF OPEN: every check passes but two, scan-mode removal at the reset
-synchronizer's three flops and the slew and load of one buffer that the ECO
-stage added, and both stand with their figures in `signoff/pending`.
+The block is **not signed off**, and release 1.0 has not been made. The
+last `make signoff` from a clean checkout, at commit 42d3d73, gives SIGNOFF
+FAIL: every check passes but removal in the scan modes at the reset
+synchronizer's two flops (pending), two nets over the antenna ratio after
+the ECO stage (pending), and the record check, which `make record` then
+renewed. The ECO revision eco1 is built and simulated but its layout is not
+closed. Each miss stands with its figure in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from `make signoff` in a fresh clone at commit b6a843e
-(`runs/signoff_clean.rst`, `runs/clock_tree.rst`), except where a run is
-named.
+Figures come from `make signoff` in a fresh clone at commit 42d3d73
+(`runs/signoff_clean.rst`), except where a run is named. The eco1 column
+comes from the eco1 layout on the earlier base at commit b6a843e
+(`runs/eco1.rst`).
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Pixel clock setup, func, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.0 ns | WNS +0.340 ns | `runs/signoff_clean.rst` |
-| Hold, func, ff_n40C_1v95, 0.05 ns uncertainty | 0 ns | WNS +0.070 ns | `runs/signoff_clean.rst` |
-| Setup and recovery in shift and capture, ss (25 MHz scan clock) | 0 ns | +25.770 ns | `runs/signoff_clean.rst` |
-| Hold and removal in shift and capture, ss / ff | 0 ns | **-0.648 / -0.186 ns** at the reset synchronizer, pending | `runs/signoff_clean.rst` |
-| Setup at the first placement | -0.60 ns or better | +0.957 ns | `runs/runs.csv` (clean run placement) |
-| Clock insertion delay, registers and macros, ss | 3.5 ns | 2.894 ns | `make clock-report` |
-| Clock skew, registers and macros, ss / tt / ff | 0.6 ns | 0.463 / 0.298 / 0.219 ns | `make clock-report` |
-| Clock-pin slew at tt (sign-off) | 150 ps | 134.7 ps | `runs/signoff_clean.rst` |
-| Port registers from the mean clock arrival, ss (sign-off) | 0.5 ns | 0.289 ns | `runs/signoff_clean.rst` |
-| SRAM address and control pin transition | 0.10 ns | 0.090 ns at ss | `make clock-report` |
-| Slew and capacitance (sign-off) | Liberty, 1.5 ns | **one net over** (4.08 ns, 224 fF), pending | `runs/signoff_clean.rst` |
-| Throughput into the window | at least 1000 pixels per 1000 clocks | 1000 | bench `test=workload` |
-| Bin latency beyond two line times | at most 19 clocks | 15 | bench, every binning run |
-| Cells (planned 37,000, ceiling 74,000) | `KERNEL_W` nearest 37,000 | 33,632 after synthesis at `KERNEL_W` = 5 | `runs/kernel_width.rst` |
-| Outline | 1.6:1, 45% utilization | 3,049.8 x 1,906.7 um, 45.0% at the start, 47.3% routed | `make check-floorplan` |
-| Pin sides | west, east, south | as required | `make check-floorplan` |
-| Signal routing layers | met1 to met4 | met1 to met4, no overflow, 0 router violations | `runs/signoff_clean.rst` |
-| Static IR drop per rail, fed at the met5 strap ends | 1% (the block's half of 2%) | 0.225% VDD, 0.223% VSS (estimate) | `runs/signoff_clean.rst` |
-| DRC and LVS | clean | 0 markers, LVS clean | `runs/signoff_clean.rst` |
-| Scan | 8 chains, full scan | 8 chains, the longest 622 flops, shift simulated | `make scan-shift` |
-| Control outputs after reset, four-state | never unknown | none unknown in RTL and netlist | `make four-state` |
+| Target | Limit | Base revision | eco1 | Run |
+| --- | --- | --- | --- | --- |
+| Pixel clock setup, func, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.0 ns | WNS +0.350 ns | **-6.898 ns** on the substitution's select nets | `runs/signoff_clean.rst` |
+| Hold, func, ff_n40C_1v95, 0.05 ns uncertainty | 0 ns | WNS +0.065 ns | passes | `runs/signoff_clean.rst` |
+| Setup and recovery in shift and capture, ss (25 MHz scan clock) | 0 ns | +25.698 ns | passes | `runs/signoff_clean.rst` |
+| Hold and removal in shift and capture, ss / ff | 0 ns | **-0.688 / -0.215 ns** at the reset synchronizer, pending | **-0.637 / -0.182 ns**, the same flops | `runs/reset_removal.rst` |
+| Setup at the first placement | -0.60 ns or better | +0.474 ns | | `runs/runs.csv` |
+| Clock insertion delay, registers and macros, ss | 3.5 ns | 3.003 ns | tree frozen | `make clock-report` |
+| Clock skew, registers and macros, ss / tt / ff | 0.6 ns | 0.454 / 0.266 / 0.186 ns | tree frozen | `make clock-report` |
+| Clock-pin slew at tt (sign-off) | 150 ps | 131.2 ps | passes | `runs/signoff_clean.rst` |
+| Port registers from the mean clock arrival, ss (sign-off) | 0.5 ns | 0.173 ns | passes | `runs/signoff_clean.rst` |
+| SRAM address and control pin transition | 0.10 ns | 0.076 ns at ss | | `make clock-report` |
+| Slew and capacitance (sign-off) | Liberty, 1.5 ns | pass | **816 pins over** at ss, on the substitution's select nets | `runs/eco_electrical.rst` |
+| Antenna ratio (sign-off) | kit rules | **2 nets over** on met2, pending | **1 net over** | `runs/eco_route.rst` |
+| Throughput into the window | at least 1000 pixels per 1000 clocks | 1000 | 1000 | bench `test=workload` |
+| Bin latency beyond two line times | at most 19 clocks | 15 | 15 | bench, every binning run |
+| Cells (planned 37,000, ceiling 74,000) | `KERNEL_W` nearest 37,000 | 33,632 after synthesis at `KERNEL_W` = 5 | 187 added, 0 moved (at most 300) | `runs/kernel_width.rst` |
+| Outline (die area goal) | 1.6:1, 45% utilization, at most 5,816,000 um2 | 3,049.8 x 1,906.7 um, 5,815,115 um2, 47.4% routed | frozen | `runs/signoff_clean.rst` |
+| Pin sides | west, east, south | as required | frozen | `make check-floorplan` |
+| Signal routing layers | met1 to met4 | met1 to met4, 0 routing violations | same | `runs/signoff_clean.rst` |
+| Static IR drop per rail, fed at the met5 strap ends | 1% (the block's half of 2%) | 0.216% VDD, 0.217% VSS (estimate) | passes | `runs/signoff_clean.rst` |
+| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | `runs/signoff_clean.rst` |
+| Scan | 8 chains, full scan | 8 chains, the longest 622 flops, shift simulated | 8 chains shift; the floorplan check, made for a placed database, misreads the filled one | `make scan-shift` |
+| Control outputs after reset, four-state | never unknown | none unknown in RTL and netlist | | `make four-state` |
 
 The IR drop and every path through an SRAM rest on the SRAM's typical-only
 Liberty and 8 mW per macro, so they are estimates. Coverage (100% of lines,
-99.5% of branches) and mutants (29 of 30, 19 of 20) are judged in CI and in
+99.46% of branches) and mutants (29 of 30, 19 of 20) are judged in CI and in
 the same sign-off run. The two surviving mutants are proved equal to the
 original by `make mutant-proof` (`runs/mutants.rst`).
 
@@ -62,16 +67,26 @@ original by `make mutant-proof` (`runs/mutants.rst`).
 
 Closed: the specification, the reference model, the RTL at full size (frozen;
 see the specification), the testbench with its eleven runs, the constraints
-of the three modes, synthesis, floorplan, power grid, scan, placement, the
-clock tree, routing with two ECO rounds, GDS and the hand-off views. In the
-clean run, equivalence, the RTL match, gate-level simulation, crossings,
-clocks, antenna, power grid, IR drop, DRC and LVS pass.
+of the three modes, synthesis, floorplan, power grid, scan, placement at a
+target density of 0.45 (`runs/congestion.rst`), the clock tree, routing with
+two ECO rounds, GDS and the hand-off views. In the clean run, equivalence,
+the RTL match, gate-level simulation, crossings, clocks, slew and load,
+power grid, IR drop, DRC and LVS pass.
 
-Open, each in `signoff/pending`: removal in the scan modes at the reset
-synchronizer's flops, which `rst_n` reaches through one buffer while the
-scan clock arrives 2.8 ns after the tester's edge, so that branch needs a
-delay cell; and one net whose `clkbuf_1` the ECO's repair chose before the
-net had parasitics. The functional ECO revision has not been started.
+Open in the base revision: removal in the scan modes at the synchronizer,
+whose delay cell the clock tree stage's repair removed (from commit 38f4462
+it is dont_touch, not yet through a whole run), and two antenna nets left
+by the ECO stage's last routes.
+
+The ECO revision eco1 replaces the two pixels of a line-buffer word with an
+uncorrectable error by the same columns of the neighbouring buffer. Its
+patch (`eco/`), model, twelve bench runs (with soft errors in the
+testbench's SRAM model), the layout script that splices 187 cells at the
+gather registers (`flow/ipp/eco1.tcl`), its sign-off configuration and its
+make targets are in place. Its equivalence with the patched netlist and the
+frozen check pass, but the substitution's select nets are not yet buffered,
+so setup and slew fail, and it has not been built on the base of commit
+42d3d73.
 
 ## Layout of the repository
 
@@ -110,7 +125,9 @@ takes about 11 minutes on 8 cores.
 the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per
 mode) in `build/ipp/handoff`, which `make check-views` reads back, and
 `make signoff` rebuilds everything and runs the whole sign-off with the
-project's own checks. Each stage is rebuilt only when the content of its
-inputs changes. The stages of the clean run add up to about two and a
-half hours on 8 threads, most of it in detailed routing, which the ECO stage
-repeats in each of its two rounds when the incremental route stops.
+project's own checks, and `make record` writes its figures to
+`runs/signoff.csv` for the run that this README quotes. `make eco1-layout`
+and `make signoff-eco1` build and sign off the ECO revision on the base's
+final database. Each stage is rebuilt only when the content of its inputs
+changes. The clean run at 42d3d73 took 3 hours 39 minutes on 8 threads, 2
+hours 47 minutes of it in the two ECO rounds (`runs/signoff_clean.rst`).
