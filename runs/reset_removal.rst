@@ -55,7 +55,15 @@ multiplexer branch passed without it in that layout.
 
 From commit 38f4462 the placement stage puts the cell in front of the two
 synchronizer flops alone and marks it dont_touch, which the resizer honours.
-A placement run from that run's global placement showed the cell in place
-and marked (``reset_delay6466``, between ``net6169`` and
-``reset_delayed6458``). No whole run has been made with it yet, so the
-removal figures after the fix are not measured.
+The placement and clock tree stages were run again at commit 3c5cb8f from
+that run's global placement. The cell was in place, marked, and still there
+after the clock tree stage's repair (``reset_delay6466``, between
+``net6169`` and ``reset_delayed6458``), and the removal check at the
+synchronizer's first stage in the ``shift`` constraints, on placement
+estimates, read::
+
+    u_reset_sync.first_stage$_DFF_PN0_/RESET_B    3.94    4.67    0.72 (MET)    slow
+    u_reset_sync.first_stage$_DFF_PN0_/RESET_B    1.53    1.86    0.33 (MET)    fast
+
+No whole run has been made with it yet, so the sign-off figures after the
+fix are not measured.

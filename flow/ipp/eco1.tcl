@@ -316,10 +316,45 @@ while {[llength $candidates]} {
 }
 puts "eco1: [llength $new_cells] cells added, [llength $removed] dead cells swept"
 
+# Repair slew, load and setup on the new nets, estimated from placement,
+# with every other net held. The selects and usable bits each reach up to
+# 52 multiplexers across all four buffers' gather registers. Flops keep
+# their cells, so that no scan enable net is taken up.
+set own_nets {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set own_nets [$net getName] 1
+        }
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $own_nets [$net getName]]} {
+        lappend held_nets [sta::find_net [$net getName]]
+    }
+}
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sdlclkp*}
+set_dont_touch $held_nets
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -repair_tns 100 -max_utilization 70
+unset_dont_touch $held_nets
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        lappend new_cells $inst
+    }
+}
+puts "eco1: [dict size $own_nets] new nets repaired, [llength $new_cells] cells added"
+
 # Legalize the new cells a site apart, with every unchanged cell locked
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -337,7 +372,7 @@ set moved_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
-        [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+        [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
         lappend moved_cells $name
     }
 }
