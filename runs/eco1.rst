@@ -225,3 +225,46 @@ pass on eco1. The floorplan check fails, because it was written for a
 placed database and reads the filled, routed one wrongly (91.6% density
 beside the line-buffer pins with the fill, every net off the routing
 layers, 7 chain starts). The clock report was not reached.
+
+Repair of the new nets
+----------------------
+
+The script now repairs the 299 new nets on placement
+estimates before legalizing, with every other net held dont_touch and the
+flop and clock gate cells kept. On the same earlier base,
+``make eco1-layout`` then inserted 257 buffers in 120 nets, resized 23
+cells and added 2 more buffers in the setup repair (445 cells in all), routed
+557 nets incrementally (the checker found no marker above li1) and left no
+antenna net after one round of 2 diodes. ``make signoff-eco1 THREADS=8
+CORES=0-7`` on that build::
+
+    SIGNOFF FAIL ipp_eco1 (not signed off): 26 passed; failed: slack, electrical, goals, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without the repair
+     - With the repair
+   * - setup, func, ss / tt / ff
+     - -6.898 / +2.549 / +4.427 ns
+     - -0.415 / +3.358 / +4.427 ns (3 endpoints, ``gather_uncorrectable[1]`` to ``u_lb3.macro_data_in[27]``)
+   * - hold, func, ss / tt / ff
+     - +0.390 / +0.170 / +0.073 ns
+     - +0.390 / +0.170 / +0.073 ns
+   * - slew and capacitance on the ECO's nets
+     - 816 pins over at ss
+     - none; only the earlier base's own ``wire6370``, which the base at 42d3d73 no longer has
+   * - antenna
+     - 1 net
+     - pass
+   * - cells added (goal at most 300)
+     - 187
+     - **445**
+
+The repair closes the slew and nearly closes setup, but its buffers take
+the ECO over the 300 cells allowed. The multiplexers start at the centre of
+the cells they connect, so each select reaches across a whole buffer's
+registers. Placing each multiplexer at its gather register and sizing the
+select drivers before buffering is the next step, and the ECO must then be
+built on the base of a passing clean run.

@@ -26,3 +26,4 @@ clean run at 42d3d73 global route,global route,0.026,0,0.102,0,,2703148,signoff_
 clean run at 42d3d73 after two ECO rounds,GDS,0.439,0,0.037,0,0,2704385,signoff_clean.rst
 clean make signoff at 42d3d73,sign-off,0.350,0,-0.688,0,0,2704385,signoff_clean.rst
 eco1 layout on the b6a843e base,sign-off,-6.898,,-0.637,0,0,,eco1.rst
+eco1 layout with its nets repaired on the b6a843e base,sign-off,-0.415,,-0.638,0,0,,eco1.rst

@@ -34,7 +34,7 @@ comes from the eco1 layout on the earlier base at commit b6a843e
 
 | Target | Limit | Base revision | eco1 | Run |
 | --- | --- | --- | --- | --- |
-| Pixel clock setup, func, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.0 ns | WNS +0.350 ns | **-6.898 ns** on the substitution's select nets | `runs/signoff_clean.rst` |
+| Pixel clock setup, func, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.0 ns | WNS +0.350 ns | **-0.415 ns** after the repair of its nets (-6.898 without) | `runs/signoff_clean.rst` |
 | Hold, func, ff_n40C_1v95, 0.05 ns uncertainty | 0 ns | WNS +0.065 ns | passes | `runs/signoff_clean.rst` |
 | Setup and recovery in shift and capture, ss (25 MHz scan clock) | 0 ns | +25.698 ns | passes | `runs/signoff_clean.rst` |
 | Hold and removal in shift and capture, ss / ff | 0 ns | **-0.688 / -0.215 ns** at the reset synchronizer, pending | **-0.637 / -0.182 ns**, the same flops | `runs/reset_removal.rst` |
@@ -44,11 +44,11 @@ comes from the eco1 layout on the earlier base at commit b6a843e
 | Clock-pin slew at tt (sign-off) | 150 ps | 131.2 ps | passes | `runs/signoff_clean.rst` |
 | Port registers from the mean clock arrival, ss (sign-off) | 0.5 ns | 0.173 ns | passes | `runs/signoff_clean.rst` |
 | SRAM address and control pin transition | 0.10 ns | 0.076 ns at ss | | `make clock-report` |
-| Slew and capacitance (sign-off) | Liberty, 1.5 ns | pass | **816 pins over** at ss, on the substitution's select nets | `runs/eco_electrical.rst` |
-| Antenna ratio (sign-off) | kit rules | **2 nets over** on met2, pending | **1 net over** | `runs/eco_route.rst` |
+| Slew and capacitance (sign-off) | Liberty, 1.5 ns | pass | pass on the ECO's nets (816 pins over without the repair) | `runs/eco_electrical.rst` |
+| Antenna ratio (sign-off) | kit rules | **2 nets over** on met2, pending | pass | `runs/eco_route.rst` |
 | Throughput into the window | at least 1000 pixels per 1000 clocks | 1000 | 1000 | bench `test=workload` |
 | Bin latency beyond two line times | at most 19 clocks | 15 | 15 | bench, every binning run |
-| Cells (planned 37,000, ceiling 74,000) | `KERNEL_W` nearest 37,000 | 33,632 after synthesis at `KERNEL_W` = 5 | 187 added, 0 moved (at most 300) | `runs/kernel_width.rst` |
+| Cells (planned 37,000, ceiling 74,000) | `KERNEL_W` nearest 37,000 | 33,632 after synthesis at `KERNEL_W` = 5 | **445 added** with the repair's buffers (187 without), 0 moved; at most 300 | `runs/kernel_width.rst` |
 | Outline (die area goal) | 1.6:1, 45% utilization, at most 5,816,000 um2 | 3,049.8 x 1,906.7 um, 5,815,115 um2, 47.4% routed | frozen | `runs/signoff_clean.rst` |
 | Pin sides | west, east, south | as required | frozen | `make check-floorplan` |
 | Signal routing layers | met1 to met4 | met1 to met4, 0 routing violations | same | `runs/signoff_clean.rst` |
@@ -84,9 +84,9 @@ patch (`eco/`), model, twelve bench runs (with soft errors in the
 testbench's SRAM model), the layout script that splices 187 cells at the
 gather registers (`flow/ipp/eco1.tcl`), its sign-off configuration and its
 make targets are in place. Its equivalence with the patched netlist and the
-frozen check pass, but the substitution's select nets are not yet buffered,
-so setup and slew fail, and it has not been built on the base of commit
-42d3d73.
+frozen check pass. The repair of its own nets leaves setup 0.415 ns short at
+ss and takes it to 445 cells, over the 300 allowed, and it has not been built
+on the base of commit 42d3d73.
 
 ## Layout of the repository
 
