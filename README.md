@@ -21,8 +21,9 @@ The block is **not signed off**, and release 1.0 has not been made. The
 last `make signoff` from a clean checkout, at commit 42d3d73, gives SIGNOFF
 FAIL: every check passes but removal in the scan modes at the reset
 synchronizer's two flops (pending), two nets over the antenna ratio after
-the ECO stage (pending), and the record check, which `make record` then
-renewed. The ECO revision eco1 is built and simulated but its layout is not
+the ECO stage (pending), the record check, which `make record` then
+renewed, and the electrical check, only because two pending rows of the
+earlier run had nothing left under them (the rows are removed). The ECO revision eco1 is built and simulated but its layout is not
 closed. Each miss stands with its figure in `signoff/pending`.
 
 ## Targets and results
