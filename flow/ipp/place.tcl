@@ -39,6 +39,9 @@ if {[llength $reset_loads] != 2} {
 }
 insert_buffer -buffer_cell $reset_delay_cell -net [sta::find_net [$reset_net getName]] \
     -load_pins $reset_loads -buffer_name reset_delay -net_name reset_delayed
+
+# Tie its supplies first, since global_connect leaves a dont_touch cell alone
+global_connect
 foreach inst [$block getInsts] {
     if {[string match reset_delay* [$inst getName]]} {
         $inst setDoNotTouch 1
