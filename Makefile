@@ -217,7 +217,7 @@ test-model:
 	python3 -m pytest -q tests
 
 
-.PHONY: cts route_global route eco final layout-image congestion-map spef clock-report clock-report-bad views signoff \
+.PHONY: cts route_global route eco final layout-image congestion-map spef clock-report clock-report-bad views signoff release \
 	record
 
 # Clock tree, timing repair after it
@@ -423,8 +423,9 @@ check-views-bad: $(HANDOFF_VIEWS)
 	fi
 
 # Whole sign-off from a clean build: signoff's checks in every mode, then the
-# project's own checks. An own check that fails must stand in signoff/pending
-# under its make target's name. The figures are compared with runs/signoff.csv.
+# project's own checks, for the base revision and then for eco1. An own check
+# that fails must stand in signoff/pending under its make target's name. The
+# figures are compared with runs/signoff.csv.
 OWN_CHECKS = clock-report check-floorplan scan-shift four-state
 
 signoff: $(BUILD)/6_final.gds $(SPEF)
@@ -440,12 +441,24 @@ signoff: $(BUILD)/6_final.gds $(SPEF)
 			failed="$$failed $$check"; \
 		fi; \
 	done; \
+	echo "signoff: revision eco1"; \
+	$(MAKE) --no-print-directory signoff-eco1 || failed="$$failed signoff-eco1"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed and not pending:$$failed"; exit 1; fi
 
-# Write the figures of a whole sign-off run to runs/signoff.csv, once for
-# the run that the README quotes
+# Write the figures of a whole sign-off run of both revisions to
+# runs/signoff.csv, once for the run that the README quotes
 record: $(BUILD)/6_final.gds $(SPEF)
 	taskset -c $(CORES) signoff run signoff/ipp.toml -j $(THREADS) --record
+	$(MAKE) --no-print-directory eco1-layout eco1-synth
+	taskset -c $(CORES) signoff run signoff/ipp_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) --record
+
+# Release bars of both revisions, on the builds of a whole sign-off run
+RELEASE_OUT = build/release
+
+release: $(BUILD)/6_final.gds $(SPEF)
+	$(MAKE) --no-print-directory eco1-layout eco1-synth
+	taskset -c $(CORES) signoff run signoff/ipp.toml -j $(THREADS) --out $(RELEASE_OUT)/ipp --release
+	taskset -c $(CORES) signoff run signoff/ipp_eco1.toml -j $(THREADS) --out $(RELEASE_OUT)/ipp_eco1 --release
 
 # Layout picture of the final GDS
 layout-image: $(BUILD)/6_final.gds
@@ -492,6 +505,7 @@ eco1-synth: eco1-rtl
 # final database. Build the base first (make final spef): its database and
 # wires are inputs of the stamp, not targets, so that eco1 never rebuilds it.
 .PHONY: eco1-layout eco1-views eco1-timing signoff-eco1 eco1-clock-report eco1-check-floorplan \
+	eco1-check-floorplan-bad \
 	eco1-scan-shift eco1-four-state
 ECO1_BASE = build/ipp
 ECO1_STAGE = 6_eco1
@@ -543,6 +557,17 @@ eco1-clock-report: eco1-layout
 eco1-check-floorplan: eco1-layout
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(ECO1_BASE)/2_floorplan.odb \
 		--placed $(ECO1_FINAL).odb --chains --settings flow/ipp/setup.tcl
+
+# Show that the check fails on a copy of the eco1 database with a li1 segment
+eco1-check-floorplan-bad: eco1-layout
+	@mkdir -p $(ECO1)/owncheck
+	$(OPENROAD_PYTHON) tests/cases/floorplan_bad/route_on_li1.py $(ECO1_FINAL).odb $(ECO1)/owncheck/route_on_li1.odb
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(ECO1_BASE)/2_floorplan.odb \
+		--placed $(ECO1)/owncheck/route_on_li1.odb --chains --settings flow/ipp/setup.tcl; then \
+		echo "eco1-check-floorplan-bad: the check passed a net routed on li1"; exit 1; \
+	else \
+		echo "eco1-check-floorplan-bad: the check failed as it must"; \
+	fi
 
 eco1-scan-shift: eco1-layout
 	python3 scripts/scan_shift.py $(ECO1_FINAL).odb --build $(ECO1)/owncheck/scan

@@ -242,15 +242,33 @@ def check_routing(block):
         if wire is None:
             continue
         routed += 1
+        # A path that starts on a cell's li1 pin and vias straight up has one
+        # point there and no segment, so only segments and patches count
         decoder = odb.dbWireDecoder()
         decoder.begin(wire)
+        layer = None
+        points = 0
         while True:
             opcode = decoder.next()
             if opcode == odb.dbWireDecoder.END_DECODE:
                 break
-            layer = decoder.getLayer()
-            if layer is not None and layer.getType() == "ROUTING" and layer.getName() not in allowed:
-                wrong.add(net.getName())
+            if opcode == odb.dbWireDecoder.PATH:
+                layer = decoder.getLayer()
+                points = 0
+            elif opcode in (odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+                layer = decoder.getLayer()
+                points = 1
+            elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+                layer = decoder.getLayer()
+                points = 1
+            elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                points += 1
+                if points >= 2 and layer is not None and layer.getName() not in allowed:
+                    wrong.add(net.getName())
+            elif opcode == odb.dbWireDecoder.RECT:
+                patch = decoder.getLayer()
+                if patch is not None and patch.getName() not in allowed:
+                    wrong.add(net.getName())
     check(not wrong, f"{routed} routed signal nets stay on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]} "
           f"({len(wrong)} off)")
 
@@ -274,7 +292,7 @@ def check_density(settings, block):
         area = (region[2] - region[0]) * (region[3] - region[1])
         used = 0
         for inst in block.getInsts():
-            if inst.getMaster().isBlock():
+            if inst.getMaster().isBlock() or inst.getMaster().getType() == "CORE_SPACER":
                 continue
             cell = inst.getBBox()
             dx = min(cell.xMax(), region[2]) - max(cell.xMin(), region[0])

@@ -199,9 +199,69 @@ foreach {match master_name cell pins} [regexp -all -inline {(sky130_fd_sc_hd__\w
 }
 puts "eco1: [llength $added] substitution cells created"
 
-# Start each new cell at the centre of the cells it connects to, the cells
-# on internal nets once their neighbours stand
-set unplaced $added
+# Register that drives a net of the gather stage
+proc register_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Put each multiplexer at a gather register. A word's own multiplexer stands
+# at that word's register, since its other input and all its loads are
+# there. The neighbour choice of word 1 stands at word 0's register and that
+# of word 2 at word 3's, so that one input is local and the multiplexer
+# itself drives the long wire to the word it serves.
+set final_mux {}
+foreach inst $added {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || ![string match *mux2* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[regexp {substituted_word\\?\[(\d)\\?\]\\?\[(\d+)\\?\]} [[$output getNet] getName] -> k i]} {
+        dict set final_mux $inst [list $k $i]
+    }
+}
+set neighbour_word {1 0 2 3}
+set placed_by_role 0
+foreach inst $added {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || ![string match *mux2* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[dict exists $final_mux $inst]} {
+        lassign [dict get $final_mux $inst] k i
+        set word $k
+    } else {
+        set word ""
+        foreach sink [[$output getNet] getITerms] {
+            if {[dict exists $final_mux [$sink getInst]]} {
+                lassign [dict get $final_mux [$sink getInst]] k i
+                set word [lindex $neighbour_word $k]
+            }
+        }
+        if {$word eq ""} {
+            continue
+        }
+    }
+    set register_net [dict get $base_net "gather_word\[[expr {$word * $word_bits + $i}]\]"]
+    set register [register_of [$block findNet [string map {[ \\[ ] \\]} $register_net]]]
+    $inst setLocation {*}[$register getLocation]
+    $inst setPlacementStatus PLACED
+    incr placed_by_role
+}
+puts "eco1: $placed_by_role multiplexers placed at their gather registers"
+
+# Start the other new cells at the centre of the cells they connect to, the
+# cells on internal nets once their neighbours stand
+set unplaced {}
+foreach inst $added {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+        lappend unplaced $inst
+    }
+}
 while {[llength $unplaced]} {
     set waiting {}
     foreach inst $unplaced {
@@ -237,45 +297,43 @@ while {[llength $unplaced]} {
     set unplaced $waiting
 }
 
-# Buffer the selects, each of which drives a whole word. Loads are grouped
-# from west to east, a buffer a group.
-set fanout_limit 10
-set select_buffer sky130_fd_sc_hd__buf_2
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} {
+# Drive the far inputs of a register with one buffer at the register. The
+# registers' own nets stay as the base routed them, so a new cell more than
+# a short hop away gets its signal through this buffer. The strongest buffer
+# is used, since the wires reach 1 to 2 mm and the antenna diodes that the
+# route adds were not seen by the repair (1.58 ns of slew with buf_6).
+set far_distance [flow_dbu 100]
+set source_buffer sky130_fd_sc_hd__buf_16
+set source_buffers 0
+foreach register_net [lsort -unique [dict values $base_net]] {
+    set net [$block findNet [string map {[ \\[ ] \\]} $register_net]]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set register [register_of $net]
+    if {$register eq "NULL" || [lsearch -exact $added $register] >= 0} {
+        continue
+    }
+    lassign [$register getLocation] register_x register_y
+    set far {}
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal] || [lsearch -exact $added [$sink getInst]] < 0} {
             continue
         }
-        set net [$iterm getNet]
-        set sinks {}
-        foreach sink [$net getITerms] {
-            if {[$sink isInputSignal]} {
-                lappend sinks [list [lindex [[$sink getInst] getLocation] 0] $sink]
-            }
-        }
-        if {[llength $sinks] <= $fanout_limit} {
-            continue
-        }
-        set sinks [lsort -integer -index 0 $sinks]
-        set groups [expr {([llength $sinks] + $fanout_limit - 1) / $fanout_limit}]
-        set size [expr {([llength $sinks] + $groups - 1) / $groups}]
-        for {set first 0} {$first < [llength $sinks]} {incr first $size} {
-            set pins {}
-            set sum_x 0
-            set sum_y 0
-            foreach sink [lrange $sinks $first [expr {$first + $size - 1}]] {
-                set sink_iterm [lindex $sink 1]
-                lappend pins [sta::find_pin [$sink_iterm getName]]
-                lassign [[$sink_iterm getInst] getLocation] x y
-                incr sum_x $x
-                incr sum_y $y
-            }
-            set location [list [flow_um [expr {$sum_x / [llength $pins]}]] [flow_um [expr {$sum_y / [llength $pins]}]]]
-            insert_buffer -buffer_cell $select_buffer -net [sta::find_net [$net getName]] -load_pins $pins \
-                -location $location -buffer_name eco1_select_buffer -net_name eco1_select
+        lassign [[$sink getInst] getLocation] x y
+        if {abs($x - $register_x) + abs($y - $register_y) > $far_distance} {
+            lappend far [sta::find_pin [$sink getName]]
         }
     }
+    if {![llength $far]} {
+        continue
+    }
+    insert_buffer -buffer_cell $source_buffer -net [sta::find_net [$net getName]] -load_pins $far \
+        -location [list [flow_um $register_x] [flow_um $register_y]] \
+        -buffer_name eco1_source_buffer -net_name eco1_source
+    incr source_buffers
 }
+puts "eco1: $source_buffers source buffers at the gather registers"
 
 # Sweep the gates that drove only the moved loads
 set new_cells {}
@@ -317,9 +375,9 @@ while {[llength $candidates]} {
 puts "eco1: [llength $new_cells] cells added, [llength $removed] dead cells swept"
 
 # Repair slew, load and setup on the new nets, estimated from placement,
-# with every other net held. The selects and usable bits each reach up to
-# 52 multiplexers across all four buffers' gather registers. Flops keep
-# their cells, so that no scan enable net is taken up.
+# with every other net held. Each select reaches the 26 multiplexers of one
+# word, which stand across that word's gather registers. Flops keep their
+# cells, so that no scan enable net is taken up.
 set own_nets {}
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
@@ -338,8 +396,41 @@ foreach net [$block getNets] {
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sdlclkp*}
 set_dont_touch $held_nets
 estimate_parasitics -placement
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -repair_tns 100 -max_utilization 70
+
+repair_design -slew_margin 30 -cap_margin 15
+repair_timing -setup -skip_gate_cloning -repair_tns 100 -max_utilization 70
+
+# Give every unchanged cell that the repair resized its own cell back. A
+# dont_touch on those cells would stop the repair from buffering the nets
+# that they load, and a resized cell would move in legalization.
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        set master_name [lindex [dict get $before $name] 1]
+        if {[[$inst getMaster] getName] ne $master_name} {
+            $inst swapMaster [$db findMaster $master_name]
+            incr restored
+        }
+    }
+}
+puts "eco1: $restored unchanged cells given back their own size"
+
+# Size only the new cells for 0.5 ns of setup margin. The routed wires of
+# the first eco1 build read 0.45 ns slower than their placement estimates,
+# and each buffer counts against the 300 cells allowed.
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+repair_timing -setup -setup_margin 0.5 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+    -repair_tns 100 -max_utilization 70
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
 unset_dont_touch $held_nets
 set new_cells {}
 foreach inst [$block getInsts] {
@@ -348,6 +439,10 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco1: [dict size $own_nets] new nets repaired, [llength $new_cells] cells added"
+
+# Report the estimated slack after the repair
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # Legalize the new cells a site apart, with every unchanged cell locked
 set locked {}
@@ -400,7 +495,12 @@ source flow/lib/reroute.tcl
 set route_args [list -verbose 1]
 set route_report $report_dir/$eco_stage.drc.rpt
 route_changed $route_args $route_report
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+
+# Repair antennas in up to six rounds. The source buffers drive wires of
+# 1 to 2 mm, and each round of diodes and rerouting left about half of the
+# nets of the round before (83, 33, 16, 6 in three rounds).
+set eco1_antenna_rounds 6
+for {set round 0} {$round < $eco1_antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas $diode_master -ratio_margin 10
     route_changed $route_args $route_report
 }
@@ -416,13 +516,20 @@ check_placement -verbose
 
 # Record the changes
 set added_cells {}
+set added_diodes 0
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    if {[dict exists $before [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    if {[[$inst getMaster] getName] eq $diode_master} {
+        incr added_diodes
+    } else {
         lappend added_cells [$inst getName]
     }
 }
 set channel [open $report_dir/$eco_stage.changes.txt w]
 puts $channel "cells_added [llength $added_cells]"
+puts $channel "diodes_added $added_diodes"
 puts $channel "cells_moved [llength $moved_cells]"
 puts $channel "cells_removed [llength $removed]"
 puts $channel "nets_rerouted [dict size $touched]"
@@ -436,8 +543,8 @@ foreach name [lsort $removed] {
     puts $channel "removed $name"
 }
 close $channel
-puts "eco1: [llength $added_cells] cells added, [llength $moved_cells] moved, [llength $removed] removed,\
-    [dict size $touched] nets rerouted"
+puts "eco1: [llength $added_cells] cells and $added_diodes diodes added, [llength $moved_cells] moved,\
+    [llength $removed] removed, [dict size $touched] nets rerouted"
 
 # Save the database, DEF and netlist
 report_design_area
