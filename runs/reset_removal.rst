@@ -65,5 +65,45 @@ estimates, read::
     u_reset_sync.first_stage$_DFF_PN0_/RESET_B    3.94    4.67    0.72 (MET)    slow
     u_reset_sync.first_stage$_DFF_PN0_/RESET_B    1.53    1.86    0.33 (MET)    fast
 
-No whole run has been made with it yet, so the sign-off figures after the
-fix are not measured.
+Clean run at 1a63c79
+--------------------
+
+``make signoff THREADS=8 CORES=0-7`` in a fresh clone at commit 1a63c79
+(1 hour 21 minutes) kept the cell through every stage, and removal passes
+in every mode and corner. The worst removal in the scan modes is now at
+ordinary registers behind the test-mode bypass, and the functional bound on
+``rst_n`` still holds::
+
+    removal/shift/ss_100C_1v60     0.36768 ns, rst_n to register_value[15]$_DFFE_PN0P_/RESET_B
+    removal/shift/ff_n40C_1v95     0.15417 ns, rst_n to u_decoder.in_frame$_DFFE_PN0P_/RESET_B
+    recovery/func/ss_100C_1v60     2.2874 ns, rst_n to u_reset_sync.second_stage$_DFF_PN0_/RESET_B
+
+.. list-table::
+   :header-rows: 1
+
+   * - Removal in shift and capture
+     - 42d3d73 (cell removed by CTS)
+     - 1a63c79 (cell dont_touch)
+   * - ss_100C_1v60
+     - -0.688 ns
+     - +0.368 ns
+   * - tt_025C_1v80
+     - -0.341 ns
+     - +0.231 ns
+   * - ff_n40C_1v95
+     - -0.215 ns
+     - +0.154 ns
+
+The same run failed sign-off's grid check on the cell itself::
+
+    fail pins: 4 supply pins are on no net of their kind (global_connect ties cells
+    that were added late): reset_delay6466/VGND, reset_delay6466/VNB, reset_delay6466/VPB,
+    reset_delay6466/VPWR
+
+and the IR check could not count its current. ``global_connect`` leaves a
+dont_touch cell alone (``ODB-0383 reset_delay6466 is marked do not touch and
+will be skipped in global connections``), and the placement stage marked
+the cell before it connected the supplies. LVS passed, since the cell's
+rails abut the row's. From commit 95094c3 the stage runs ``global_connect``
+right after the insertion, which a query on that run's ``3_place.odb``
+showed to tie ``VPWR`` to ``VDD``.

@@ -27,3 +27,4 @@ clean run at 42d3d73 after two ECO rounds,GDS,0.439,0,0.037,0,0,2704385,signoff_
 clean make signoff at 42d3d73,sign-off,0.350,0,-0.688,0,0,2704385,signoff_clean.rst
 eco1 layout on the b6a843e base,sign-off,-6.898,,-0.637,0,0,,eco1.rst
 eco1 layout with its nets repaired on the b6a843e base,sign-off,-0.415,,-0.638,0,0,,eco1.rst
+clean make signoff at 1a63c79,sign-off,0.366,0,0.092,0,0,2703483,reset_removal.rst
