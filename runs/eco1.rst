@@ -268,3 +268,62 @@ the cells they connect, so each select reaches across a whole buffer's
 registers. Placing each multiplexer at its gather register and sizing the
 select drivers before buffering is the next step, and the ECO must then be
 built on the base of a passing clean run.
+
+Multiplexers at their registers
+-------------------------------
+
+The gather registers of the four buffers stand in four clusters near their
+macros, about 500 to 800 um apart: buffer 0 near (1,250, 1,400) um, buffer 1
+between (1,740, 880) and (1,750, 1,320) um, buffer 2 near (1,790, 500) um and
+buffer 3 near (2,400, 460) um. Each word's own logic loads stand beside its
+registers. The substitution therefore needs 156 wires between clusters, and
+a multiplexer placed at the centre of its pins drives one of them from the
+middle, which is why the repair needed 258 buffers.
+
+From commit d66a762 the script places each multiplexer by its role. A word's
+own multiplexer stands at that word's register, since its other input and
+its loads are there. The neighbour choice of word 1 stands at word 0's
+register and that of word 2 at word 3's, so that one input is local and the
+multiplexer drives the long wire to the word that it serves. A register
+whose new loads lie more than 100 um away drives them through one buffer at
+the register. The other gates start at the centre of their pins. After the
+repair of the new nets, unchanged cells that the repair resized get their
+own cell back, and the new cells alone are sized for 0.5 ns of setup margin.
+
+The first build of this kind (commit d66a762 less the last two changes, on
+the base at 42d3d73, ``THREADS=4``) added 85 ``buf_6`` source buffers and 35
+repair buffers, 292 cells in all, and ``signoff run signoff/ipp_eco1.toml``
+on it read::
+
+    FAIL  antenna      6 nets break an antenna rule: ... eco1_source6865 on met3
+                       at eco1_078/A0 (ratio 13351.81, at most 6959.96) and 3 more
+    OPEN  electrical   55 pins over; worst ANTENNA_2846/DIODE 1.579 ns (at most 1.5)
+    OPEN  slack        setup/func/ss_100C_1v60: -0.37895 ns, u_line_buffer.gather_in_frame[2]
+                       to u_line_buffer.u_lb2.macro_data_in[31]; 1 of 10686 endpoints miss
+    FAIL  frozen       placement: 1 changes: _52484_ (was 1747.54 527.68 R0, is 1749.38 530.4 MX)
+
+with 292 cells added, 0 removed, 4 resized and 1 moved (``eco1_cells`` 293,
+at most 300), and equivalence, bench, coverage, mutants, DRC, LVS and IR
+drop passing. The three antenna rounds had left 83, 33, 16 and then 6 nets,
+with 1,455 diodes in all, which sign-off does not count as added cells.
+
+Each miss had its own cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Cause
+     - Change
+   * - slew on the source buffers' nets
+     - a ``buf_6`` drives 1 to 2 mm of wire, and the diodes came after the repair
+     - ``buf_16`` source buffers, slew margin 30% in the repair
+   * - setup, 0.379 ns at ss
+     - placement estimates read 0.45 ns better than the routed wires
+     - a sizing pass on the new cells alone with 0.5 ns of setup margin
+   * - frozen placement
+     - the repair upsized ``_52484_``, and legalization moved and flipped it
+     - unchanged cells get their own cell back after the repair
+   * - antenna
+     - each round of diodes and rerouting left about half of the nets before
+     - up to six antenna rounds in the ECO script
