@@ -416,9 +416,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco1: $restored unchanged cells given back their own size"
 
-# Size only the new cells for 0.5 ns of setup margin. The routed wires of
-# the first eco1 build read 0.45 ns slower than their placement estimates,
-# and each buffer counts against the 300 cells allowed.
+# Size only the new cells for 1.0 ns of setup margin. The routed wires read
+# 0.45 to 0.6 ns slower than their placement estimates in the first eco1
+# builds, and each buffer counts against the 300 cells allowed.
 set held_cells {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -426,7 +426,7 @@ foreach inst [$block getInsts] {
         lappend held_cells $inst
     }
 }
-repair_timing -setup -setup_margin 0.5 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+repair_timing -setup -setup_margin 1.0 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
     -repair_tns 100 -max_utilization 70
 foreach inst $held_cells {
     $inst setDoNotTouch 0
@@ -496,12 +496,13 @@ set route_args [list -verbose 1]
 set route_report $report_dir/$eco_stage.drc.rpt
 route_changed $route_args $route_report
 
-# Repair antennas in up to six rounds. The source buffers drive wires of
-# 1 to 2 mm, and each round of diodes and rerouting left about half of the
-# nets of the round before (83, 33, 16, 6 in three rounds).
+# Repair antennas in up to six rounds, with a wider margin each round. The
+# source buffers drive wires of 1 to 2 mm of met3, and at a margin of 10%
+# each round of diodes and rerouting left part of the nets of the round
+# before (89, 25, 15, 5, 2 and 2 in six rounds).
 set eco1_antenna_rounds 6
 for {set round 0} {$round < $eco1_antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas $diode_master -ratio_margin 10
+    repair_antennas $diode_master -ratio_margin [expr {10 + 20 * $round}]
     route_changed $route_args $route_report
 }
 check_antennas -report_file $report_dir/$eco_stage.antenna.rpt
