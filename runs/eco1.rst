@@ -327,3 +327,27 @@ Each miss had its own cause:
    * - antenna
      - each round of diodes and rerouting left about half of the nets before
      - up to six antenna rounds in the ECO script
+
+The second build (commit d66a762, ``THREADS=3``, same base) added 85
+``buf_16`` source buffers and 28 repair buffers, 282 cells and 1,368 diodes,
+moved and resized no unchanged cell, and rerouted 394 nets. Its sign-off
+passed frozen, goals, slew and load. Setup missed by 0.091 ns at ss on the
+same endpoint, through the select and then the line buffer's check-bit
+tree into ``u_lb2.macro_data_in[31]``, and two source buffers' nets stayed
+over the met3 ratio after six rounds (89, 25, 15, 5, 2 and 2 nets)::
+
+    fail nets: 2 nets break an antenna rule: eco1_source6860 on met3 at eco1_083/A0
+    (ratio 14438.67, at most 9937.52), eco1_source6872 on met3 at eco1_071/A0
+    (ratio 14386.86, at most 12024.08)
+
+On that path the new cells take 3.7 ns, the select's ``a21boi_4`` and the
+``mux2_2`` alone 1.9 ns, so commit 99d2773 sizes the new cells for 1.0 ns of
+margin on estimates. The antenna repair widens its margin by 20 points each
+round, since the two nets only needed more diode area than a 10% margin
+asks. Two tries at repairing on the incremental global route, as the base
+flow's global route stage does, were stopped. With diodes
+(``-iterations 5 -ratio_margin 30``) the repair inserted 1,257, 591, 508 and
+329 diodes in its first four iterations (GRT-0121 warns that it reads the
+detailed routes). With jumpers alone (``-jumper_only``) the detailed route
+stopped on DRT-1231 at six new pins and one existing pin, and one pass
+stood at 187,805 markers at 80%.
