@@ -432,6 +432,24 @@ foreach inst $held_cells {
     $inst setDoNotTouch 0
 }
 unset_dont_touch $held_nets
+
+# Give the multiplexers on the source buffers' nets a wider input gate. A
+# mux2_1 input has 0.126 um2 of gate under 1 to 2 mm of met3, and the
+# antenna rounds could not place enough diodes for it. A mux2_4 has 0.2475.
+set widened 0
+foreach inst [$block getInsts] {
+    if {![string match eco1_source_buffer* [$inst getName]]} {
+        continue
+    }
+    foreach sink [[[$inst findITerm X] getNet] getITerms] {
+        set load [$sink getInst]
+        if {[$sink isInputSignal] && [regexp {__mux2_[12]$} [[$load getMaster] getName]]} {
+            $load swapMaster [$db findMaster sky130_fd_sc_hd__mux2_4]
+            incr widened
+        }
+    }
+}
+puts "eco1: $widened multiplexers on the source buffers' nets widened to mux2_4"
 set new_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
@@ -496,13 +514,14 @@ set route_args [list -verbose 1]
 set route_report $report_dir/$eco_stage.drc.rpt
 route_changed $route_args $route_report
 
-# Repair antennas in up to six rounds, with a wider margin each round. The
-# source buffers drive wires of 1 to 2 mm of met3, and at a margin of 10%
-# each round of diodes and rerouting left part of the nets of the round
-# before (89, 25, 15, 5, 2 and 2 in six rounds).
+# Repair antennas in up to six rounds. The source buffers drive wires of
+# 1 to 2 mm of met3, and each round of diodes and rerouting left part of the
+# nets of the round before (89, 25, 15, 5, 2 and 2 in six rounds). A margin
+# that grew by 20 points a round made it worse from 50% on (79, 36, 8, 16,
+# 26), as the added diodes' own wires broke the rule on other gates.
 set eco1_antenna_rounds 6
 for {set round 0} {$round < $eco1_antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas $diode_master -ratio_margin [expr {10 + 20 * $round}]
+    repair_antennas $diode_master -ratio_margin 10
     route_changed $route_args $route_report
 }
 check_antennas -report_file $report_dir/$eco_stage.antenna.rpt
