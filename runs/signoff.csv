@@ -1,16 +1,16 @@
 name,figure,value
 ipp,bench_bin_latency_excess_clks,15
 ipp,bench_window_pixels_per_kclk,1000
-ipp,cell_area_um2,372011
+ipp,cell_area_um2,371108
 ipp,core_area_um2,5.7106e+06
 ipp,die_area_um2,5.81511e+06
 ipp,excepted_endpoints,6
 ipp,exceptions,9
-ipp,hold_slack_ns,-0.687563
+ipp,hold_slack_ns,0.092223
 ipp,max_delays_ns,12
 ipp,period_ns,12
-ipp,power_mw,121.545
-ipp,setup_slack_ns,0.350482
+ipp,power_mw,121.517
+ipp,setup_slack_ns,0.365915
 ipp,synth_cells,33632
 ipp,timed_endpoints,37539
-ipp,wire_length_um,1.95369e+06
+ipp,wire_length_um,1.95209e+06
