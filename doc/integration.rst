@@ -10,11 +10,10 @@ the ports do is given in the interface document (Tegu-IPP interface), and
 how the block is built in the specification (Tegu-IPP specification).
 
 Unless another run is named, the figures come from ``make signoff`` in a
-clean checkout at commit b6a843e, as recorded in the run record Sign-off from
-a clean checkout (``runs/signoff_clean.rst``). The release run will refresh
-them. Pin positions and Liberty figures come from ``make views`` and
-``make check-views`` at commit 30a1d20, on the final database of that same
-clean run.
+clean checkout at commit e200bae, as recorded in the run record Sign-off from
+a clean checkout (``runs/signoff_clean.rst``). Pin positions and Liberty
+figures come from ``make views`` and ``make check-views`` on the final
+database of that same run.
 
 Placement
 ---------
@@ -112,17 +111,17 @@ pin through seven cells.
      - Mean arrival at the registers (ns)
      - Skew (ns)
    * - ss_100C_1v60
-     - 2.894
-     - 2.605
-     - 0.463
+     - 2.968
+     - 2.648
+     - 0.440
    * - tt_025C_1v80
-     - 1.629
-     - 1.467
-     - 0.298
+     - 1.671
+     - 1.489
+     - 0.277
    * - ff_n40C_1v95
-     - 1.106
-     - 0.991
-     - 0.219
+     - 1.129
+     - 1.004
+     - 0.191
 
 The latest insertion and the skew come from the project's clock report, and
 the mean arrival is the one that the sign-off's functional constraints
@@ -132,8 +131,8 @@ Both neighbours balance their trees to 3.5 ns at ss, and the stream budgets
 assume it. Their insertion is taken as 3.5 ns at ss, 2.45 ns at tt and
 1.925 ns at ff, because their trees are built of cell stages like this one.
 The block's mean arrival is earlier, so its functional constraints take the
-difference out of its budgets. An input may then arrive 5.4 + 0.90 = 6.30 ns
-after the block's edge at ss, and an output must hold for 0.93 ns after the
+difference out of its budgets. An input may then arrive 5.4 + 0.85 = 6.25 ns
+after the block's edge at ss, and an output must hold for 0.92 ns after the
 block's edge at ff, since the compressor's edge comes that much later. The
 block met both.
 
@@ -194,12 +193,11 @@ it follows that flop's functional state while the block runs. Keep
 ``test_mode`` and ``scan_en`` low in functional operation, and drive
 ``scan_in`` to a fixed level.
 
-In both scan modes the reset synchronizer's three flops miss removal by
-0.648 ns at ss (0.297 ns at tt, 0.186 ns at ff), because ``rst_n`` reaches
-them through one buffer while ``scan_clk`` arrives 2.8 ns after the tester's
-edge. Until the fix (a delay cell on that branch) is in, your test program
-must release ``rst_n`` at least 0.65 ns after the ``scan_clk`` edge at the
-block's pins, not at the edge that the 0.0 ns budget allows.
+In both scan modes ``rst_n`` reaches the reset synchronizer through a delay
+cell, because ``scan_clk`` arrives there 2.8 ns after the tester's edge at
+ss. Your test program may release ``rst_n`` at the ``scan_clk`` edge, as the
+0.0 ns budget allows. Removal then holds by 0.368 ns at ss and 0.154 ns at
+ff over every flop.
 
 Power
 -----
@@ -239,13 +237,13 @@ figures below.
      - Measured
    * - Static IR drop on ``VDD``
      - 1% (the block's half of the chip's 2%)
-     - 0.225% (4.06 mV)
+     - 0.216% (3.89 mV)
    * - Static IR drop on ``VSS``
      - 1%
-     - 0.223% (4.02 mV)
+     - 0.217% (3.90 mV)
    * - Power on the workload (``test=workload``, ``func``, tt, 12.0 ns)
      - none
-     - 121.3 mW, of which 82.6 mW in the SRAMs and 12.8 mW in the clock
+     - 121.5 mW, of which 82.6 mW in the SRAMs and 13.0 mW in the clock
 
 At 1.8 V the workload draws about 67 mA per copy.
 
@@ -304,20 +302,20 @@ corners it took the insertion of all corners from the first model read.
      - Input hold (ns)
      - Clock to output (ns)
    * - ss
-     - 2.27 to 2.89
-     - -1.520 to -0.482
-     - 1.073 to 1.891
-     - 6.866 to 8.157
+     - 2.36 to 2.95
+     - -0.617 to 0.412
+     - 0.997 to 1.207
+     - 7.367 to 8.298
    * - tt
-     - 1.25 to 1.65
-     - -0.938 to -0.404
-     - 0.649 to 1.091
-     - 3.671 to 4.255
+     - 1.31 to 1.68
+     - -0.487 to 0.094
+     - 0.603 to 0.735
+     - 3.935 to 4.288
    * - ff
-     - 0.83 to 1.10
-     - -0.667 to -0.307
-     - 0.429 to 0.762
-     - 2.442 to 2.867
+     - 0.88 to 1.12
+     - -0.353 to -0.015
+     - 0.400 to 0.476
+     - 2.639 to 2.874
 
 The input checks and the clock to output delays count from the edge at the
 block's ``clk`` pin, with the block's insertion included. The test modes have

@@ -28,3 +28,6 @@ clean make signoff at 42d3d73,sign-off,0.350,0,-0.688,0,0,2704385,signoff_clean.
 eco1 layout on the b6a843e base,sign-off,-6.898,,-0.637,0,0,,eco1.rst
 eco1 layout with its nets repaired on the b6a843e base,sign-off,-0.415,,-0.638,0,0,,eco1.rst
 clean make signoff at 1a63c79,sign-off,0.366,0,0.092,0,0,2703483,reset_removal.rst
+clean make signoff at e200bae (base),sign-off,0.366,0,0.092,0,0,2703483,signoff_clean.rst
+eco1 with multiplexers at their registers on the 42d3d73 base (d66a762 less two changes),sign-off,-0.379,,-0.681,0,0,,eco1.rst
+eco1 with buf_16 source buffers and 0.5 ns sizing margin on the 42d3d73 base (d66a762),sign-off,-0.091,,-0.681,0,0,,eco1.rst

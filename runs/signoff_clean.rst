@@ -1,38 +1,48 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff THREADS=8 CORES=0-7 SIDE_CORES=12-14`` was run once in a
-fresh clone at commit 42d3d73, with an empty ``build/``, and nothing was
-pulled during the run. ``make record`` was then run in the same clone on the
-same build, which wrote ``runs/signoff.csv``. The verdicts::
+``make signoff THREADS=8 CORES=7-14 SIDE_CORES=12-14`` was run once in a
+fresh clone at commit e200bae, with an empty ``build/``, and nothing was
+pulled during the run. Its base revision is the one that this record and
+the README quote. The verdict of the base revision and its own checks::
 
-    make signoff: SIGNOFF FAIL ipp (not signed off): 25 passed; failed: antenna, electrical, record; open: slack; not applicable: lock, frozen, rebuilt, levels, faults
-    make record:  SIGNOFF FAIL ipp (not signed off): 25 passed; failed: antenna, electrical; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN ipp (not signed off): 29 passed; open: record; not applicable: frozen, rebuilt, levels, faults
+    signoff: clock-report passed
+    signoff: check-floorplan passed
+    signoff: scan-shift passed
+    signoff: four-state passed
 
-The project's own checks that ``make signoff`` runs after the command all
-passed: the clock report, the floorplan check, the scan shift through all
-eight chains of the final netlist, and the four-state simulation.
+Every check passed but the record check, which compares with
+``runs/signoff.csv``. That file then held the run at 42d3d73, whose worst
+hold figure was the removal miss of -0.688 ns, and the run read +0.092 ns::
 
-What failed:
+    fail hold_slack_ns: 0.092223, recorded as -0.68756 (within 0.24)
 
-- slack, open on its pending rows. Removal in ``shift`` and ``capture`` at the
-  reset synchronizer's two flops, -0.688 ns at ss. The delay cell that the
-  placement stage put in front of them was taken out again by the clock tree
-  stage's setup repair (``RSZ-0059 Removed 1 buffers``), so the path was as
-  before. From commit 38f4462 the cell stands in front of the synchronizer
-  alone and is marked dont_touch (``runs/reset_removal.rst``).
-- electrical, only because two pending rows had nothing left under them:
-  the slew and load miss of the earlier run is gone
-  (``runs/eco_electrical.rst``). The rows are removed.
-- antenna, two nets on met2 over the ratio of 400 (``_06006_`` at 588,
-  ``net5286`` at 1,675). The second ECO round ended its three antenna rounds
-  with them, and each of its routes had routed the whole block again after
-  the router's end-of-route report (``runs/eco_route.rst``).
-- record, in the ``make signoff`` run only: the wire length had grown 5.7%
-  with the lower placement density, against the earlier record.
+The pending list named only that row, as the run was started to be
+recorded. ``signoff run signoff/ipp.toml --record`` was then run on the same
+build in the same clone, and its ``runs/signoff.csv`` was committed at
+57122d8. In a clone at that commit whose ``build/ipp`` is the same build
+(no stage input differs from e200bae), the release bars passed::
+
+    signoff run signoff/ipp.toml --release
+    SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lock check passed in both runs, since the clones stood beside the
+project's folder.
+
+The removal miss and the two antenna nets of the run at 42d3d73 are closed
+(``runs/reset_removal.rst``, ``runs/eco_route.rst``). The run at 1a63c79
+had passed them too, but failed the grid and IR checks on the delay cell's
+unconnected supplies, which commit 95094c3 fixed. Apart from those four
+supply pins, the base revision's database at e200bae equals that of
+1a63c79, and every sign-off figure of the two runs is the same.
 
 Stage times
 -----------
+
+The run shared the machine with eco1 builds on the other cores, which
+slowed global placement and the detailed route by about a third against
+the run at 1a63c79 (6:01 and 24:55 there).
 
 .. list-table::
    :header-rows: 1
@@ -40,35 +50,38 @@ Stage times
    * - Stage
      - Time (h:mm:ss)
    * - synthesis
-     - 0:00:22
+     - 0:00:25
    * - floorplan and power grid
-     - 0:00:06
+     - 0:00:08
    * - global placement, scan replacement and stitching
-     - 0:04:27
+     - 0:08:23
    * - detailed placement
-     - 0:00:31
+     - 0:00:48
    * - clock tree
-     - 0:03:18
+     - 0:04:06
    * - global route
-     - 0:02:31
+     - 0:03:30
    * - detailed route
-     - 0:20:29
+     - 0:31:45
    * - first ECO round, with its extraction
-     - 1:25:45
+     - 0:15:02
    * - second ECO round, with its extraction
-     - 1:20:58
+     - 0:10:35
    * - fill, GDS and extraction at three corners
-     - 0:00:44
-   * - signoff and the own checks
-     - 0:19:35
-   * - whole ``make signoff``
-     - 3:39:12
+     - 0:00:51
+   * - signoff
+     - 0:22:13
+   * - the own checks
+     - 0:01:22
+   * - base revision, whole
+     - 1:39:08
 
-The two ECO rounds took most of the run, because the routine at this
-commit chased the router's end-of-route markers: each route of a round
-ended with the same count whether it was incremental or of the whole
-block (1,349 in the first round), and the checker on the saved wires found
-none of them. The routine at commit a121f51 judges a route by that checker.
+The ECO rounds rerouted 373 and 56 nets incrementally. Each route stopped
+once or twice on DRT-1231 at a register's ``RESET_B`` that the round had
+not touched, and the library's routine rerouted that pin's net and went
+on. The router then reported 468 nets with markers in the first round and
+none in the second, and the checker on the saved wires found none above
+li1 in either.
 
 Slack
 -----
@@ -86,35 +99,39 @@ are worse.
      - Hold (ns)
    * - func
      - ss_100C_1v60
-     - +0.350
-     - +0.419
+     - +0.366
+     - +0.396
    * - func
      - tt_025C_1v80
-     - +3.537
-     - +0.149
+     - +3.487
+     - +0.187
    * - func
      - ff_n40C_1v95
-     - +4.230
-     - +0.065
+     - +4.191
+     - +0.092
    * - shift and capture
      - ss_100C_1v60
-     - +25.698
-     - **-0.688** (removal)
+     - +25.660
+     - +0.368 (removal)
    * - shift and capture
      - tt_025C_1v80
-     - +28.659
-     - **-0.341** (removal)
+     - +28.675
+     - +0.187
    * - shift and capture
      - ff_n40C_1v95
-     - +29.645
-     - **-0.215** (removal)
+     - +29.658
+     - +0.092
+
+The functional recovery of ``rst_n`` at the synchronizer reads +2.287 ns at
+ss against its bound of one 12.0 ns clock.
 
 Clocks
 ------
 
-signoff's clock check passes in every mode: clock-pin slew at tt 131.2 ps
-(at most 150), port registers within 0.173 ns of the mean at ss (at most
-0.5). The project's clock report on the same database:
+signoff's clock check passes in every mode: clock-pin slew at tt 136.6 ps
+(at most 150), port registers within 0.095 ns of the mean at ss in
+``func`` (at most 0.5) and within 0.165 ns in the scan modes (at most
+1.2). The project's clock report on the same database:
 
 .. list-table::
    :header-rows: 1
@@ -126,22 +143,22 @@ signoff's clock check passes in every mode: clock-pin slew at tt 131.2 ps
      - Gate clock pins (ns)
      - SRAM pin transition (ns)
    * - ss
-     - 3.003
-     - 2.786
-     - 0.454
-     - 2.236 to 2.474
+     - 2.968
+     - 2.779
+     - 0.440
+     - 2.216 to 2.510
      - 0.076
    * - tt
      - 1.671
-     - 1.563
-     - 0.266
-     - 1.256 to 1.418
+     - 1.561
+     - 0.277
+     - 1.247 to 1.446
      - 0.046
    * - ff
-     - 1.131
-     - 1.053
-     - 0.186
-     - 0.855 to 0.966
+     - 1.129
+     - 1.051
+     - 0.191
+     - 0.847 to 0.986
      - 0.035
 
 Layout
@@ -156,16 +173,16 @@ Layout
      - 3,049.80 x 1,906.72 um (5,815,115 um\ :sup:`2`, goal at most
        5,816,000), 45.0% at the start
    * - Cells
-     - 33,632 after synthesis, 38,295 placed with taps (fill aside),
-       372,011 um\ :sup:`2`
+     - 33,632 after synthesis, 38,072 placed with taps (fill aside),
+       371,108 um\ :sup:`2`
    * - Utilization, routed
-     - 47.4%
+     - 47.3%
    * - Wire
-     - 1.95 m on met1 to met4, 292,002 vias, 0 routing violations
+     - 1.95 m on met1 to met4, 292,551 vias, 0 routing violations
    * - DRC
      - 0 markers (236 KLayout rules)
    * - LVS
-     - clean, 465,795 instances, 38,030 nets and 61 ports compared
+     - clean, 465,643 instances, 38,014 nets and 61 ports compared
    * - IR drop, fed at the met5 strap ends
      - 0.216% on VDD (3.89 mV), 0.217% on VSS (3.90 mV)
    * - Power on the workload (estimate)
@@ -174,16 +191,7 @@ Layout
 The bench (15 items), coverage (100% of lines, 99.46% of branches),
 mutants (29 of 30, 19 of 20), equivalence, crossings, gate-level
 simulation, power grid and the goals (throughput 1000, latency excess 15,
-die area) pass. The lock check has nothing to compare in a clone outside
-the project's folder, and ``signoff lock`` passes in the project's checkout.
+die area) pass.
 
 The IR drop, the power and every path through an SRAM rest on the SRAM's
 typical-only Liberty and 8 mW per macro, so they are estimates.
-
-Not run
--------
-
-No whole run has been made at commit 38f4462 or later, so the dont_touch
-delay cell and the ECO routine that judges routes by the checker have not
-been through the flow together. The earlier clean run at commit b6a843e is
-in ``runs/runs.csv``.
