@@ -508,7 +508,8 @@ eco1-synth: eco1-rtl
 	eco1-check-floorplan-bad \
 	eco1-scan-shift eco1-four-state
 ECO1_BASE = build/ipp
-ECO1_STAGE = 6_eco1
+ECO1_SPLICE = $(ECO1)/6_eco1
+ECO1_STAGE = 6_eco1_timing
 ECO1_FINAL = $(ECO1)/$(ECO1_STAGE)
 ECO1_SPEF = $(foreach corner,$(CORNERS),$(ECO1_FINAL)_$(corner).spef)
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) HANDOFF_STAGE=$(ECO1_STAGE)
@@ -522,12 +523,22 @@ $(ECO1)/substitution.v: $(ECO1)/substitution.stamp
 	@grep -A12 " cells$$" $(ECO1)/substitution_stat.txt
 
 # Splice, place, route and fill
-$(ECO1_FINAL).stamp: $(ECO1)/substitution.v FORCE
+$(ECO1_SPLICE).stamp: $(ECO1)/substitution.v FORCE
 	@$(STAMP) $@ -- $(ECO1_BASE)/6_final.odb $(ECO1)/substitution.v flow/ipp/eco1.tcl flow/lib/reroute.tcl \
 		$(SDC_FILES) $(LAYOUT_COMMON)
 
+$(ECO1_SPLICE).odb $(ECO1_SPLICE).def $(ECO1_SPLICE).v &: $(ECO1_SPLICE).stamp
+	BUILD_DIR=$(ECO1_BASE) ECO_DIR=$(ECO1) ECO_STAGE=6_eco1 $(OPENROAD) -log $(ECO1_SPLICE).log flow/ipp/eco1.tcl
+
+# Resize the spliced cells against the routed wires' parasitics
+$(ECO1_FINAL).stamp: $(ECO1_SPLICE).odb FORCE
+	@$(MAKE) --no-print-directory BUILD=$(ECO1) HANDOFF_STAGE=6_eco1 $(ECO1_SPLICE)_ss.spef $(ECO1_SPLICE)_ff.spef
+	@$(STAMP) $@ -- $(ECO1_SPLICE).odb $(ECO1_SPLICE)_ss.spef $(ECO1_SPLICE)_ff.spef flow/ipp/eco1_resize.tcl \
+		flow/lib/reroute.tcl $(SDC_FILES) $(LAYOUT_COMMON)
+
 $(ECO1_FINAL).odb $(ECO1_FINAL).def $(ECO1_FINAL).v &: $(ECO1_FINAL).stamp
-	BUILD_DIR=$(ECO1_BASE) ECO_DIR=$(ECO1) ECO_STAGE=$(ECO1_STAGE) $(OPENROAD) -log $(ECO1_FINAL).log flow/ipp/eco1.tcl
+	BUILD_DIR=$(ECO1_BASE) ECO_DIR=$(ECO1) ECO_FROM=6_eco1 ECO_STAGE=$(ECO1_STAGE) $(OPENROAD) \
+		-log $(ECO1_FINAL).log flow/ipp/eco1_resize.tcl
 
 # GDS and parasitics through the rules for a final database of another name
 eco1-layout: $(ECO1_FINAL).odb

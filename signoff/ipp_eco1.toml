@@ -7,8 +7,8 @@ patience = 3
 # Equivalence compares the layout with the patched RTL's own netlist.
 [files]
 synth = "build/ipp_eco1/1_synth.v"
-odb = "build/ipp_eco1/6_eco1.odb"
-gds = "build/ipp_eco1/6_eco1.gds"
+odb = "build/ipp_eco1/6_eco1_timing.odb"
+gds = "build/ipp_eco1/6_eco1_timing.gds"
 
 [frozen]
 start = "build/ipp/6_final.odb"
