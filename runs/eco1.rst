@@ -384,3 +384,18 @@ cell dont_touch and locked. It resized seven (six multiplexers to
 ``mux2_2`` or ``mux2_4`` and one repair buffer to ``buf_12``), moved them by
 5.4 um at most, and rerouted their 24 nets incrementally with no antenna
 net left. Its database ``6_eco1_timing`` is eco1's final database.
+
+Its sign-off passed every check, with setup at ss +0.157 ns and the goal
+``eco1_cells`` at 282 (282 added, 0 moved, 0 removed); the figures per mode
+and corner stand in the record Sign-off from a clean checkout
+(``runs/signoff_clean.rst``, section Revision eco1). The substitution paths
+read, with ``make eco1-timing`` on the extracted wires::
+
+    6_final setup slack 3.489 ns at u_line_buffer.u_lb2.macro_data_in[31]$_DFFE_PP_/D
+    6_final hold slack 0.286 ns at u_line_buffer.hold_in_frame[1]$_DFFE_PP_/D
+    6_eco1_timing setup slack 0.157 ns at u_line_buffer.u_lb2.macro_data_in[31]$_DFFE_PP_/D
+    6_eco1_timing hold slack 0.341 ns at u_line_buffer.hold_in_frame[1]$_DFFE_PP_/D
+
+so the change took 3.33 ns of the gather stage's slack at ss, more than the
+2 ns that the plan kept for it, and the stage keeps 0.157 ns. eco1 adds no
+flop, so no clock leaf or scan chain changed.

@@ -195,3 +195,74 @@ die area) pass.
 
 The IR drop, the power and every path through an SRAM rest on the SRAM's
 typical-only Liberty and 8 mW per macro, so they are estimates.
+
+Revision eco1
+-------------
+
+The eco1 part of the same ``make signoff`` started at 02:14 with the eco1
+script of e200bae and was stopped during its route, because builds on the
+side had shown that script's antenna rounds to diverge. eco1 was then built
+on this run's base database (``build/ipp`` of the clone, unchanged) by
+``make eco1-layout THREADS=8`` with the scripts of commit 4d15e39, and
+signed off in a clone at commit 81fd6dd with ``signoff run
+signoff/ipp_eco1.toml --record``::
+
+    SIGNOFF FAIL ipp_eco1 (not signed off): 30 passed; failed: record
+
+The record check failed only on its pending row, which the run made
+obsolete by writing the eco1 figures, and commit e7987d0 empties the
+pending list. The own checks on eco1 (``make eco1-clock-report
+eco1-check-floorplan eco1-check-floorplan-bad eco1-scan-shift
+eco1-four-state eco1-timing``) all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (eco1)
+     - Time (h:mm:ss)
+   * - splice, repair, legalization, route and six antenna rounds
+     - 0:28:54
+   * - resize against the routed wires, with its route
+     - 0:08:36
+   * - signoff
+     - 0:22:36
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func
+     - ss_100C_1v60
+     - +0.157
+     - +0.434
+   * - func
+     - tt_025C_1v80
+     - +3.487
+     - +0.188
+   * - func
+     - ff_n40C_1v95
+     - +4.191
+     - +0.092
+   * - shift and capture
+     - ss_100C_1v60
+     - +25.665
+     - +0.371 (removal)
+   * - shift and capture
+     - tt_025C_1v80
+     - +28.677
+     - +0.188
+   * - shift and capture
+     - ff_n40C_1v95
+     - +29.659
+     - +0.092
+
+Cells: 282 added, 0 moved, 0 removed (``eco1_cells`` 282, at most 300),
+511 antenna diodes, which sign-off does not count; 38,865 placed,
+377,618 um\ :sup:`2`, 47.5% routed. Wire 2.10 m, 297,336 vias, 0 routing
+violations, DRC 0 markers, LVS clean (466,034 instances, 38,296 nets).
+IR drop 0.219% on VDD (3.94 mV) and 0.220% on VSS (3.95 mV), power 122.2 mW
+(estimates, as for the base). The clock insertion at ss is 2.974 ns and
+the skew 0.440 ns, within a few ps of the base's.
