@@ -17,46 +17,49 @@ The routed layout from `make layout-image`: the SRAM macros in grey, the logic
 cells in blue, and the signal wiring on met1 and met2 in green, met3 in orange
 and met4 in red. Fill, taps and the power grid are left out.
 
-The block is **not signed off**, and release 1.0 has not been made. The
-last `make signoff` from a clean checkout, at commit 42d3d73, gives SIGNOFF
-FAIL: every check passes but removal in the scan modes at the reset
-synchronizer's two flops (pending), two nets over the antenna ratio after
-the ECO stage (pending), the record check, which `make record` then
-renewed, and the electrical check, only because two pending rows of the
-earlier run had nothing left under them (the rows are removed). The ECO revision eco1 is built and simulated but its layout is not
-closed. Each miss stands with its figure in `signoff/pending`.
+Both revisions are signed off, and this is release 1.0 at commit
+e7987d0. The base revision was rebuilt by `make signoff` in a fresh
+clone at commit e200bae, and the ECO revision eco1 on that run's base
+database by the eco1 script and its resize stage (commit 4d15e39). On those
+builds, `signoff run --release` gives SIGNOFF PASS for `ipp` and for
+`ipp_eco1` at commit e7987d0, where only the records and documents
+differ from the commits that built them. `signoff/pending` is empty.
+
+    SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ipp_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 ## Targets and results
 
-Figures come from `make signoff` in a fresh clone at commit 42d3d73
-(`runs/signoff_clean.rst`), except where a run is named. The eco1 column
-comes from the eco1 layout on the earlier base at commit b6a843e
-(`runs/eco1.rst`).
+The base revision's figures come from `make signoff` in a fresh clone at
+commit e200bae (`runs/signoff_clean.rst`). The eco1 figures come from its
+layout on that same base database, built by the eco1 script of commit
+4d15e39 (`runs/eco1.rst`).
 
 | Target | Limit | Base revision | eco1 | Run |
 | --- | --- | --- | --- | --- |
-| Pixel clock setup, func, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.0 ns | WNS +0.350 ns | **-0.415 ns** after the repair of its nets (-6.898 without) | `runs/signoff_clean.rst` |
-| Hold, func, ff_n40C_1v95, 0.05 ns uncertainty | 0 ns | WNS +0.065 ns | passes | `runs/signoff_clean.rst` |
-| Setup and recovery in shift and capture, ss (25 MHz scan clock) | 0 ns | +25.698 ns | passes | `runs/signoff_clean.rst` |
-| Hold and removal in shift and capture, ss / ff | 0 ns | **-0.688 / -0.215 ns** at the reset synchronizer, pending | **-0.637 / -0.182 ns**, the same flops | `runs/reset_removal.rst` |
-| Setup at the first placement | -0.60 ns or better | +0.474 ns | | `runs/runs.csv` |
-| Clock insertion delay, registers and macros, ss | 3.5 ns | 3.003 ns | tree frozen | `make clock-report` |
-| Clock skew, registers and macros, ss / tt / ff | 0.6 ns | 0.454 / 0.266 / 0.186 ns | tree frozen | `make clock-report` |
-| Clock-pin slew at tt (sign-off) | 150 ps | 131.2 ps | passes | `runs/signoff_clean.rst` |
-| Port registers from the mean clock arrival, ss (sign-off) | 0.5 ns | 0.173 ns | passes | `runs/signoff_clean.rst` |
-| SRAM address and control pin transition | 0.10 ns | 0.076 ns at ss | | `make clock-report` |
-| Slew and capacitance (sign-off) | Liberty, 1.5 ns | pass | pass on the ECO's nets (816 pins over without the repair) | `runs/eco_electrical.rst` |
-| Antenna ratio (sign-off) | kit rules | **2 nets over** on met2, pending | pass | `runs/eco_route.rst` |
+| Pixel clock setup, func, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.0 ns | WNS +0.366 ns | +0.157 ns | `runs/signoff_clean.rst` |
+| Setup, func, tt / ff | 12.0 ns | +3.487 / +4.191 ns | +3.487 / +4.191 ns | `runs/signoff_clean.rst` |
+| Hold, func, ss / tt / ff, 0.05 ns uncertainty | 0 ns | +0.396 / +0.187 / +0.092 ns | +0.434 / +0.188 / +0.092 ns | `runs/signoff_clean.rst` |
+| Setup and recovery in shift and capture, ss | 0 ns | +25.660 ns | +25.665 ns | `runs/signoff_clean.rst` |
+| Hold and removal in shift and capture, ss / ff | 0 ns | +0.368 / +0.092 ns | +0.371 / +0.092 ns | `runs/reset_removal.rst` |
+| Substitution paths (gather registers), setup at ss / hold at ff | 2 ns kept at ss | +3.489 / +0.286 ns | +0.157 / +0.341 ns | `make eco1-timing` |
+| Clock insertion delay, registers and macros, ss | 3.5 ns | 2.968 ns | tree frozen | `make clock-report` |
+| Clock skew, registers and macros, ss / tt / ff | 0.6 ns | 0.440 / 0.277 / 0.191 ns | tree frozen | `make clock-report` |
+| Clock-pin slew at tt (sign-off) | 150 ps | 136.6 ps | 136.6 ps | `runs/signoff_clean.rst` |
+| Port registers from the mean clock arrival, ss (sign-off) | 0.5 ns | 0.095 ns | 0.100 ns | `runs/signoff_clean.rst` |
+| SRAM address and control pin transition | 0.10 ns | 0.076 ns at ss | unchanged | `make clock-report` |
+| Slew, capacitance and fanout (sign-off) | Liberty, 1.5 ns | pass | pass | `runs/signoff_clean.rst` |
+| Antenna ratio (sign-off) | kit rules | pass | pass (511 diodes added) | `runs/eco1.rst` |
 | Throughput into the window | at least 1000 pixels per 1000 clocks | 1000 | 1000 | bench `test=workload` |
 | Bin latency beyond two line times | at most 19 clocks | 15 | 15 | bench, every binning run |
-| Cells (planned 37,000, ceiling 74,000) | `KERNEL_W` nearest 37,000 | 33,632 after synthesis at `KERNEL_W` = 5 | **445 added** with the repair's buffers (187 without), 0 moved; at most 300 | `runs/kernel_width.rst` |
-| Outline (die area goal) | 1.6:1, 45% utilization, at most 5,816,000 um2 | 3,049.8 x 1,906.7 um, 5,815,115 um2, 47.4% routed | frozen | `runs/signoff_clean.rst` |
+| Cells (planned 37,000, ceiling 74,000) | `KERNEL_W` nearest 37,000 | 33,632 after synthesis at `KERNEL_W` = 5, 38,072 placed | 282 added, 0 moved, 0 removed (at most 300 added or moved) | `runs/kernel_width.rst` |
+| Outline (die area goal) | 1.6:1, 45% utilization, at most 5,816,000 um2 | 3,049.8 x 1,906.7 um, 5,815,115 um2, 47.3% routed | frozen | `runs/signoff_clean.rst` |
 | Pin sides | west, east, south | as required | frozen | `make check-floorplan` |
-| Signal routing layers | met1 to met4 | met1 to met4, 0 routing violations | same | `runs/signoff_clean.rst` |
-| Static IR drop per rail, fed at the met5 strap ends | 1% (the block's half of 2%) | 0.216% VDD, 0.217% VSS (estimate) | passes | `runs/signoff_clean.rst` |
+| Signal routing layers | met1 to met4 | met1 to met4, 0 routing violations | met1 to met4, 0 routing violations | `runs/signoff_clean.rst` |
+| Static IR drop per rail, fed at the met5 strap ends | 1% (the block's half of 2%) | 0.216% VDD, 0.217% VSS (estimate) | 0.219% VDD, 0.220% VSS (estimate) | `runs/signoff_clean.rst` |
 | DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | `runs/signoff_clean.rst` |
-| Scan | 8 chains, full scan | 8 chains, the longest 622 flops, shift simulated | 8 chains shift; the floorplan check, made for a placed database, misreads the filled one | `make scan-shift` |
-| Control outputs after reset, four-state | never unknown | none unknown in RTL and netlist | | `make four-state` |
+| Scan | 8 chains, full scan | 8 chains, the longest 622 flops, shift simulated | 8 chains, shift simulated | `make scan-shift` |
+| Control outputs after reset, four-state | never unknown | none unknown in RTL and netlist | none unknown in RTL and netlist | `make four-state` |
 
 The IR drop and every path through an SRAM rest on the SRAM's typical-only
 Liberty and 8 mW per macro, so they are estimates. Coverage (100% of lines,
@@ -66,28 +69,32 @@ original by `make mutant-proof` (`runs/mutants.rst`).
 
 ## Status
 
-Closed: the specification, the reference model, the RTL at full size (frozen;
-see the specification), the testbench with its eleven runs, the constraints
-of the three modes, synthesis, floorplan, power grid, scan, placement at a
-target density of 0.45 (`runs/congestion.rst`), the clock tree, routing with
-two ECO rounds, GDS and the hand-off views. In the clean run, equivalence,
-the RTL match, gate-level simulation, crossings, clocks, slew and load,
-power grid, IR drop, DRC and LVS pass.
-
-Open in the base revision: removal in the scan modes at the synchronizer,
-whose delay cell the clock tree stage's repair removed (from commit 38f4462
-it is dont_touch, not yet through a whole run), and two antenna nets left
-by the ECO stage's last routes.
+Closed in both revisions: the specification, the reference model, the RTL
+at full size (frozen; eco1 is a patch in `eco/`), the testbench with its
+eleven runs and eco1's twelve, the constraints of the three modes,
+synthesis, floorplan, power grid, scan, placement at a target density of
+0.45 (`runs/congestion.rst`), the clock tree, routing with two ECO rounds,
+GDS and the hand-off views (`doc/integration.rst`). Every sign-off check
+passes, with the lock, and the project's own checks (clock report,
+floorplan and pins, scan shift through all eight chains, four-state) pass
+on both revisions.
 
 The ECO revision eco1 replaces the two pixels of a line-buffer word with an
-uncorrectable error by the same columns of the neighbouring buffer. Its
-patch (`eco/`), model, twelve bench runs (with soft errors in the
-testbench's SRAM model), the layout script that splices 187 cells at the
-gather registers (`flow/ipp/eco1.tcl`), its sign-off configuration and its
-make targets are in place. Its equivalence with the patched netlist and the
-frozen check pass. The repair of its own nets leaves setup 0.415 ns short at
-ss and takes it to 445 cells, over the 300 allowed, and it has not been built
-on the base of commit 42d3d73.
+uncorrectable error by the same columns of the neighbouring buffer. It adds
+282 cells (169 for the substitution, 85 source buffers at the gather
+registers and 28 repair buffers) and 511 antenna diodes, and moves and
+removes none, so the goal of at most 300 cells added or moved reads 282.
+It adds no flop, so no clock leaf or scan chain changes. Equivalence with
+the patched netlist and the frozen placement, clock tree, pins, outline,
+ports and met5 grid pass (`runs/eco1.rst`).
+
+The hand-off views of both revisions were built by `make views` and
+`make eco1-views` on these final databases and read back by
+`make check-views` (LEF, and Liberty at each corner). The whole
+`make signoff` of both revisions in one fresh clone at one commit was not
+made: the base comes from the clean run at e200bae, and eco1 was built on
+its database from the scripts of commit 4d15e39 and signed off in a clone
+at 81fd6dd (`runs/signoff_clean.rst`).
 
 ## Layout of the repository
 
@@ -125,10 +132,10 @@ takes about 11 minutes on 8 cores.
 `make final` builds the routed database and GDS from the RTL, `make views`
 the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per
 mode) in `build/ipp/handoff`, which `make check-views` reads back, and
-`make signoff` rebuilds everything and runs the whole sign-off with the
-project's own checks, and `make record` writes its figures to
-`runs/signoff.csv` for the run that this README quotes. `make eco1-layout`
-and `make signoff-eco1` build and sign off the ECO revision on the base's
-final database. Each stage is rebuilt only when the content of its inputs
-changes. The clean run at 42d3d73 took 3 hours 39 minutes on 8 threads, 2
-hours 47 minutes of it in the two ECO rounds (`runs/signoff_clean.rst`).
+`make eco1-views` the same for the ECO revision. `make signoff` rebuilds
+both revisions and runs the whole sign-off of each with the project's own
+checks, `make record` writes the figures of both to `runs/signoff.csv` for
+the run that this README quotes, and `make release` runs the release bars
+of both. Each stage is rebuilt only when the content of its inputs changes.
+The base revision of the clean run at e200bae took 1 hour 39 minutes on 8
+threads, sign-off and own checks included (`runs/signoff_clean.rst`).
