@@ -10,10 +10,11 @@ the ports do is given in the interface document (Tegu-IPP interface), and
 how the block is built in the specification (Tegu-IPP specification).
 
 Unless another run is named, the figures come from ``make signoff`` in a
-clean checkout at commit e200bae, as recorded in the run record Sign-off from
-a clean checkout (``runs/signoff_clean.rst``). Pin positions and Liberty
-figures come from ``make views`` and ``make check-views`` on the final
-database of that same run.
+clean checkout at commit 51ace74, which built and signed off both
+revisions, as recorded in the run record Sign-off from a clean checkout
+(``runs/signoff_clean.rst``). Pin positions and Liberty figures come from
+``make views``, ``make eco1-views`` and ``make check-views`` on the final
+databases of that same run.
 
 Placement
 ---------
@@ -389,6 +390,6 @@ paths, as the table shows.
      - 121.5 mW
      - 122.2 mW
 
-The eco1 figures come from its sign-off on the base database of the same
-clean run (``runs/eco1.rst``) and from ``make eco1-views`` and
+The eco1 figures come from the eco1 part of the same run, built on that
+run's base database (``runs/eco1.rst``), and from ``make eco1-views`` and
 ``make check-views`` on its final database.

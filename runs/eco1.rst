@@ -399,3 +399,9 @@ read, with ``make eco1-timing`` on the extracted wires::
 so the change took 3.33 ns of the gather stage's slack at ss, more than the
 2 ns that the plan kept for it, and the stage keeps 0.157 ns. eco1 adds no
 flop, so no clock leaf or scan chain changed.
+
+``make signoff`` in a fresh clone at commit 51ace74 then built eco1 again
+on a base revision rebuilt in the same run, with the same scripts. Its stage
+logs, the substitution paths' slack and every sign-off figure came out
+equal to the build above, and it gave SIGNOFF PASS ipp_eco1
+(``runs/signoff_clean.rst``).

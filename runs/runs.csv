@@ -33,3 +33,5 @@ eco1 with multiplexers at their registers on the 42d3d73 base (d66a762 less two 
 eco1 with buf_16 source buffers and 0.5 ns sizing margin on the 42d3d73 base (d66a762),sign-off,-0.091,,-0.681,0,0,,eco1.rst
 eco1 on the e200bae base with mux2_4 on source nets (aee42a4),sign-off,-0.047,,0.092,0,0,,eco1.rst
 eco1 with its resize stage on the e200bae base (4d15e39),sign-off,0.157,0,0.092,0,0,2709992,eco1.rst
+make signoff at 51ace74 (base),sign-off,0.366,0,0.092,0,0,2703483,signoff_clean.rst
+make signoff at 51ace74 (eco1),sign-off,0.157,0,0.092,0,0,2709992,signoff_clean.rst

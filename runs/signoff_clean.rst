@@ -2,47 +2,38 @@ Sign-off from a clean checkout
 ==============================
 
 ``make signoff THREADS=8 CORES=7-14 SIDE_CORES=12-14`` was run once in a
-fresh clone at commit e200bae, with an empty ``build/``, and nothing was
-pulled during the run. Its base revision is the one that this record and
-the README quote. The verdict of the base revision and its own checks::
+fresh clone at commit 51ace74, with an empty ``build/``, and nothing was
+pulled during the run. It rebuilt the base revision from the RTL, signed it
+off with the project's own checks, then patched the RTL, built eco1 on the
+base revision's final database and signed that off with its own checks.
+It ended with exit status 0 after 2 hours 31 minutes::
 
-    SIGNOFF OPEN ipp (not signed off): 29 passed; open: record; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
     signoff: clock-report passed
     signoff: check-floorplan passed
     signoff: scan-shift passed
     signoff: four-state passed
+    signoff: revision eco1
+    SIGNOFF PASS ipp_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    signoff-eco1: eco1-clock-report passed
+    signoff-eco1: eco1-check-floorplan passed
+    signoff-eco1: eco1-scan-shift passed
+    signoff-eco1: eco1-four-state passed
 
-Every check passed but the record check, which compares with
-``runs/signoff.csv``. That file then held the run at 42d3d73, whose worst
-hold figure was the removal miss of -0.688 ns, and the run read +0.092 ns::
-
-    fail hold_slack_ns: 0.092223, recorded as -0.68756 (within 0.24)
-
-The pending list named only that row, as the run was started to be
-recorded. ``signoff run signoff/ipp.toml --record`` was then run on the same
-build in the same clone, and its ``runs/signoff.csv`` was committed at
-57122d8. In a clone at that commit whose ``build/ipp`` is the same build
-(no stage input differs from e200bae), the release bars passed::
-
-    signoff run signoff/ipp.toml --release
-    SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-The lock check passed in both runs, since the clones stood beside the
-project's folder.
-
-The removal miss and the two antenna nets of the run at 42d3d73 are closed
-(``runs/reset_removal.rst``, ``runs/eco_route.rst``). The run at 1a63c79
-had passed them too, but failed the grid and IR checks on the delay cell's
-unconnected supplies, which commit 95094c3 fixed. Apart from those four
-supply pins, the base revision's database at e200bae equals that of
-1a63c79, and every sign-off figure of the two runs is the same.
+The lock and record checks passed in both, since the clone stood beside
+the project's folder and ``runs/signoff.csv`` already held the figures of
+the earlier runs (below), which this run repeated to the last digit. On the
+same build, ``make release`` then ran ``signoff run --release`` for both
+revisions (section Release bars). ``make views``, ``make eco1-views``
+and ``make check-views`` on both final databases built and read back the
+hand-off views, and ``make eco1-timing`` gave the substitution paths'
+slack.
 
 Stage times
 -----------
 
-The run shared the machine with eco1 builds on the other cores, which
-slowed global placement and the detailed route by about a third against
-the run at 1a63c79 (6:01 and 24:55 there).
+Times are read from the stage files. No other build shared the machine
+during the run.
 
 .. list-table::
    :header-rows: 1
@@ -50,41 +41,50 @@ the run at 1a63c79 (6:01 and 24:55 there).
    * - Stage
      - Time (h:mm:ss)
    * - synthesis
-     - 0:00:25
+     - 0:00:35
    * - floorplan and power grid
-     - 0:00:08
+     - 0:00:09
    * - global placement, scan replacement and stitching
-     - 0:08:23
+     - 0:07:42
    * - detailed placement
-     - 0:00:48
+     - 0:01:10
    * - clock tree
      - 0:04:06
    * - global route
-     - 0:03:30
-   * - detailed route
-     - 0:31:45
+     - 0:04:04
+   * - detailed route, with its extraction
+     - 0:27:07
    * - first ECO round, with its extraction
-     - 0:15:02
+     - 0:13:29
    * - second ECO round, with its extraction
-     - 0:10:35
+     - 0:09:23
    * - fill, GDS and extraction at three corners
-     - 0:00:51
-   * - signoff
-     - 0:22:13
-   * - the own checks
-     - 0:01:22
+     - 0:00:47
+   * - signoff, base revision
+     - 0:21:51
+   * - own checks, base revision
+     - 0:01:26
    * - base revision, whole
-     - 1:39:08
+     - 1:31:56
+   * - eco1 patch, splice, repair, route, six antenna rounds, extraction
+     - 0:29:22
+   * - eco1 resize against the routed wires, GDS and extraction
+     - 0:07:58
+   * - signoff, eco1
+     - 0:20:18
+   * - own checks, eco1
+     - 0:04:57
+   * - both revisions
+     - 2:30:54
 
-The ECO rounds rerouted 373 and 56 nets incrementally. Each route stopped
-once or twice on DRT-1231 at a register's ``RESET_B`` that the round had
-not touched, and the library's routine rerouted that pin's net and went
-on. The router then reported 468 nets with markers in the first round and
-none in the second, and the checker on the saved wires found none above
-li1 in either.
+The base revision's ECO rounds rerouted 373 and 56 nets incrementally.
+Each route stopped once or twice on DRT-1231 at a register's ``RESET_B``
+that the round had not touched, and the library's routine rerouted that
+pin's net and went on. After the second round the router reported no net
+with markers, and the checker on the saved wires found none above li1.
 
-Slack
------
+Slack, base revision
+--------------------
 
 Worst slack from sign-off's own extraction, with 5% OCV and the
 uncertainty of the limits. Recovery and removal are included where they
@@ -199,33 +199,25 @@ typical-only Liberty and 8 mW per macro, so they are estimates.
 Revision eco1
 -------------
 
-The eco1 part of the same ``make signoff`` started at 02:14 with the eco1
-script of e200bae and was stopped during its route, because builds on the
-side had shown that script's antenna rounds to diverge. eco1 was then built
-on this run's base database (``build/ipp`` of the clone, unchanged) by
-``make eco1-layout THREADS=8`` with the scripts of commit 4d15e39, and
-signed off in a clone at commit 81fd6dd with ``signoff run
-signoff/ipp_eco1.toml --record``::
+The eco1 stage logs read::
 
-    SIGNOFF FAIL ipp_eco1 (not signed off): 30 passed; failed: record
+    eco1: 261 loads moved onto 108 substituted nets
+    eco1: 254 cells added, 0 dead cells swept
+    eco1: 366 new nets repaired, 282 cells added
+    eco1: 282 cells and 511 diodes added, 0 moved, 0 removed, 394 nets rerouted
+    eco1_resize: 7 added cells resized, 24 nets rerouted
 
-The record check failed only on its pending row, which the run made
-obsolete by writing the eco1 figures, and commit e7987d0 empties the
-pending list. The own checks on eco1 (``make eco1-clock-report
-eco1-check-floorplan eco1-check-floorplan-bad eco1-scan-shift
-eco1-four-state eco1-timing``) all passed.
+eco1 adds no flop, so no clock leaf or scan chain changed, and the scan
+shift check traced the same eight chains (seven of 622 flops and one of
+617). The substitution paths, from ``make eco1-timing`` on the extracted
+wires of both final databases::
 
-.. list-table::
-   :header-rows: 1
+    6_final setup slack 3.489 ns at u_line_buffer.u_lb2.macro_data_in[31]$_DFFE_PP_/D
+    6_final hold slack 0.286 ns at u_line_buffer.hold_in_frame[1]$_DFFE_PP_/D
+    6_eco1_timing setup slack 0.157 ns at u_line_buffer.u_lb2.macro_data_in[31]$_DFFE_PP_/D
+    6_eco1_timing hold slack 0.341 ns at u_line_buffer.hold_in_frame[1]$_DFFE_PP_/D
 
-   * - Stage (eco1)
-     - Time (h:mm:ss)
-   * - splice, repair, legalization, route and six antenna rounds
-     - 0:28:54
-   * - resize against the routed wires, with its route
-     - 0:08:36
-   * - signoff
-     - 0:22:36
+Worst slack from sign-off's own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -264,5 +256,42 @@ Cells: 282 added, 0 moved, 0 removed (``eco1_cells`` 282, at most 300),
 377,618 um\ :sup:`2`, 47.5% routed. Wire 2.10 m, 297,336 vias, 0 routing
 violations, DRC 0 markers, LVS clean (466,034 instances, 38,296 nets).
 IR drop 0.219% on VDD (3.94 mV) and 0.220% on VSS (3.95 mV), power 122.2 mW
-(estimates, as for the base). The clock insertion at ss is 2.974 ns and
-the skew 0.440 ns, within a few ps of the base's.
+(estimates, as for the base).
+
+The project's clock report on eco1 reads insertion 2.974 / 1.676 / 1.133 ns
+and skew 0.440 / 0.279 / 0.194 ns at ss / tt / ff, within 6 ps of the base.
+
+Release bars
+------------
+
+``make release THREADS=8 CORES=7-14`` in the same clone at 51ace74, on the
+build of the run, ran ``signoff run --release`` for each revision with the
+lock and the goals included::
+
+    SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ipp_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Each of the two runs took about 19 minutes.
+
+Earlier run at e200bae
+----------------------
+
+The same command at commit e200bae gave every figure above for the base
+revision, but ``SIGNOFF OPEN ipp`` with only the record check open, since
+``runs/signoff.csv`` then held the removal miss of the run at 42d3d73::
+
+    fail hold_slack_ns: 0.092223, recorded as -0.68756 (within 0.24)
+
+``signoff run signoff/ipp.toml --record`` on that build wrote the file
+committed at 57122d8. The eco1 part of that run, with the eco1 script of
+e200bae, was stopped during its route, because builds on the side had
+shown that script's antenna rounds to diverge. eco1 was then built on the
+run's base database with the scripts of commit 4d15e39 and signed off in a
+clone at 81fd6dd (``runs/eco1.rst``), and release 1.0 was first declared at
+e7987d0 on those builds. The run at 51ace74 above replaces that pieced
+build: it makes both revisions in one run at one commit.
+
+The removal miss and the two antenna nets of the run at 42d3d73 are closed
+(``runs/reset_removal.rst``, ``runs/eco_route.rst``). The run at 1a63c79
+had passed them too, but failed the grid and IR checks on the reset delay
+cell's unconnected supplies, which commit 95094c3 fixed.

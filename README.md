@@ -18,22 +18,20 @@ cells in blue, and the signal wiring on met1 and met2 in green, met3 in orange
 and met4 in red. Fill, taps and the power grid are left out.
 
 Both revisions are signed off, and this is release 1.0 at commit
-e7987d0. The base revision was rebuilt by `make signoff` in a fresh
-clone at commit e200bae, and the ECO revision eco1 on that run's base
-database by the eco1 script and its resize stage (commit 4d15e39). On those
-builds, `signoff run --release` gives SIGNOFF PASS for `ipp` and for
-`ipp_eco1` at commit e7987d0, where only the records and documents
-differ from the commits that built them. `signoff/pending` is empty.
+51ace74. `make signoff` in a fresh clone at that commit, with an empty
+`build/`, rebuilt the base revision and the ECO revision eco1 from the
+sources and gave SIGNOFF PASS for both, with the project's own checks
+passing on each. `signoff run --release` then passed for both on that
+build. `signoff/pending` is empty.
 
     SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ipp_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 ## Targets and results
 
-The base revision's figures come from `make signoff` in a fresh clone at
-commit e200bae (`runs/signoff_clean.rst`). The eco1 figures come from its
-layout on that same base database, built by the eco1 script of commit
-4d15e39 (`runs/eco1.rst`).
+Every figure below comes from that run at commit 51ace74
+(`runs/signoff_clean.rst`), whose base and eco1 figures equal those of
+the earlier runs to the last digit.
 
 | Target | Limit | Base revision | eco1 | Run |
 | --- | --- | --- | --- | --- |
@@ -89,12 +87,8 @@ the patched netlist and the frozen placement, clock tree, pins, outline,
 ports and met5 grid pass (`runs/eco1.rst`).
 
 The hand-off views of both revisions were built by `make views` and
-`make eco1-views` on these final databases and read back by
-`make check-views` (LEF, and Liberty at each corner). The whole
-`make signoff` of both revisions in one fresh clone at one commit was not
-made: the base comes from the clean run at e200bae, and eco1 was built on
-its database from the scripts of commit 4d15e39 and signed off in a clone
-at 81fd6dd (`runs/signoff_clean.rst`).
+`make eco1-views` on the final databases of the run at 51ace74 and read
+back by `make check-views` (LEF, and Liberty at each corner).
 
 ## Layout of the repository
 
@@ -137,5 +131,6 @@ both revisions and runs the whole sign-off of each with the project's own
 checks, `make record` writes the figures of both to `runs/signoff.csv` for
 the run that this README quotes, and `make release` runs the release bars
 of both. Each stage is rebuilt only when the content of its inputs changes.
-The base revision of the clean run at e200bae took 1 hour 39 minutes on 8
-threads, sign-off and own checks included (`runs/signoff_clean.rst`).
+On 8 threads `make signoff` takes 2 hours 31 minutes for both
+revisions, 1 hour 32 minutes of it for the base revision
+(`runs/signoff_clean.rst`).
