@@ -10,7 +10,7 @@ the ports do is given in the interface document (Tegu-IPP interface), and
 how the block is built in the specification (Tegu-IPP specification).
 
 Unless another run is named, the figures come from ``make signoff`` in a
-clean checkout at commit a1b5040, the run of release 1.1, which built both
+clean checkout at commit b5165d4, the run of release 1.1, which built both
 revisions, as recorded in the run record Sign-off from a clean checkout
 (``runs/signoff_clean.rst``). Pin positions and Liberty figures come from
 ``make views``, ``make eco1-views`` and ``make check-views`` at the same

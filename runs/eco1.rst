@@ -971,3 +971,53 @@ registers. A substitution at the window would therefore take 78
 multiplexers there, while the write-back would still need 130 of its own
 (words 0 to 2 and both neighbour choices), with the same long wires between
 the words.
+
+Clock insertion on the frozen tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+eco1 changes no cell of the clock tree, yet its latest insertion at ss
+reads 3.009 ns against the base's 2.971 ns. The per-pin tables of
+``make clock-report`` and ``make eco1-clock-report`` (``clock_ss.tsv`` of
+each revision) were compared pin by pin on the build of the release run at
+commit b5165d4, together with the extracted ss parasitics of both
+revisions.
+
+The difference starts at the output of ``clock_column_3_121``, the
+``clkinv_8`` under the second trunk stage that feeds the east column's
+branches, and grows along the branch to the base's latest leaves there.
+Neither branch net is among the 11 clock nets that the ECO's route changed.
+Their load grew from coupling to eco1's source nets, the ``buf_16`` driven
+neighbour-word wires of the guided long nets, which run on the
+neighbouring tracks::
+
+    net                          total ss (fF)    coupling (fF)    main new neighbour
+    clock_column_3_121_clock      63.6 -> 79.7     2.4 -> 34.7      eco1_source6874, 31.0 fF
+    clock_column_3_0_111_clock    98.2 -> 112.7    7.1 -> 35.7      eco1_source6849, 22.6 fF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin on the path to ``u_registers.count[233]``
+     - Base (ns)
+     - eco1 (ns)
+   * - ``clock_column_3_121/Y``
+     - 1.718
+     - 1.745
+   * - ``clock_column_3_0_111/Y``
+     - 1.961
+     - 2.011
+   * - ``clock_column_3_0_1_0_105/Y``
+     - 2.582
+     - 2.653
+   * - ``clock_leaf_180/X``
+     - 2.926
+     - 3.004
+   * - ``u_registers.count[233]`` clock pin (latest sink of eco1)
+     - 2.931
+     - 3.009
+
+The base's own latest sink, ``u_convolution.g_tap[12].u_multiplier.product_sum[17]``,
+moves from 2.971 to 2.992 ns under the same coupling. The insertion stays
+within its 3.5 ns limit and the skew at ss within 0.6 ns (0.441 ns), so no
+change was made. A later ECO that must keep the tree's figures can give its
+long nets a spacing rule on the tracks next to the clock branches.

@@ -46,3 +46,5 @@ eco1 with guided long nets at 1b96657 on the release 1.1 base (287 changed insta
 eco1 guided with the load buffer at a1b5040 on the release 1.1 base (288 changed instances; sign-off subset without DRC and LVS),sign-off subset,0.218,0,0.074,0,,2709472,eco1.rst
 make signoff at a1b5040 (base; release 1.1),sign-off,0.296,0,0.072,0,0,2702955,signoff_clean.rst
 make signoff at a1b5040 (eco1; release 1.1; 288 changed instances),sign-off,0.218,0,0.074,0,0,2709472,signoff_clean.rst
+make signoff at b5165d4 (base; release 1.1; databases equal to the run at a1b5040),sign-off,0.296,0,0.072,0,0,2702955,signoff_clean.rst
+make signoff at b5165d4 (eco1; release 1.1; 288 changed instances; record passing),sign-off,0.218,0,0.074,0,0,2709472,signoff_clean.rst

@@ -1,8 +1,118 @@
 Sign-off from a clean checkout
 ==============================
 
-Release 1.1 run at a1b5040
+Release 1.1 run at b5165d4
 --------------------------
+
+``make signoff THREADS=8 CORES=7-14 SIDE_CORES=12-14`` was run once in a
+fresh clone at commit b5165d4, with an empty ``build/``, and nothing was
+pulled during the run. Its flow is that of commit a1b5040, and
+``runs/signoff.csv`` holds eco1's figures from the run at a1b5040 below, so
+the pending list was empty. The run rebuilt both revisions from the RTL,
+signed off each with its own checks and ended after 2 hours 6 minutes with
+exit status 0::
+
+    SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: clock-report passed
+    signoff: check-floorplan passed
+    signoff: scan-shift passed
+    signoff: four-state passed
+    signoff: sram-timing passed
+    signoff: scan-enable-timing passed
+    signoff: revision eco1
+    SIGNOFF PASS ipp_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    signoff-eco1: eco1-clock-report passed
+    signoff-eco1: eco1-check-floorplan passed
+    signoff-eco1: eco1-scan-shift passed
+    signoff-eco1: eco1-four-state passed
+    signoff-eco1: eco1-cells passed
+
+The final databases and DEF files of both revisions are the same, byte for
+byte, as those of the run at a1b5040 (equal MD5 sums of ``6_final.odb``,
+``6_final.def``, ``6_eco1_timing.odb`` and ``6_eco1_timing.def``). The two
+sign-off reports differ only in run times, log paths and the RTL
+simulation's time, and in eco1's record check, which was open there and
+passes here. Every figure given for the run at a1b5040 below is therefore
+also this run's. The own checks printed the same tables, among them::
+
+    corner  sinks   min ns  mean ns   max ns  skew ns      macro ns       gate ns  clock slew ns  SRAM pin ns
+    ss       4979    2.541    2.794    2.971    0.430  2.813-2.912   2.195-2.523          0.434        0.076
+    ss       4979    2.567    2.808    3.009    0.441  2.825-2.976   2.218-2.538          0.437        0.076
+
+    eco_count: logic           169        0        0        0      169
+    eco_count: buffers          96        0        0        0       96
+    eco_count: diodes           23        0        0        0       23
+    eco_count: 288 instances changed, limit 300: PASS
+
+The first clock line is the base's and the second eco1's.
+
+After the base's sign-off had started, its release bar, ``make views`` and
+``make check-views`` ran on cores 0 to 6, and after eco1's had started, its
+release bar, ``make eco1-views`` and ``make check-views`` for eco1. Apart
+from these and a few short file comparisons, nothing else ran during the
+run. The release bars gave::
+
+    SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ipp_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+in about 21 minutes each on 5 threads, and every view of both revisions was read
+back. After the run, on the same build and commit, ``make eco1-timing`` read
+setup +4.344 ns (base) and +0.220 ns (eco1) at ss and hold +0.285 ns and
++0.325 ns at ff on the substitution paths, and ``make sram-timing-bad``,
+``make scan-enable-timing-bad``, ``make eco1-cells-bad`` (592 changed
+instances on its doctored copy), ``make eco1-splice-bad`` and ``make
+check-views-bad`` (LEF, Liberty and SDC) each failed as it must.
+
+Stage times, from the stage files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (h:mm:ss)
+   * - synthesis
+     - 0:00:23
+   * - floorplan and power grid
+     - 0:00:07
+   * - global placement, scan replacement and stitching
+     - 0:05:48
+   * - detailed placement
+     - 0:00:38
+   * - clock tree
+     - 0:03:07
+   * - global route
+     - 0:02:42
+   * - detailed route, with its extraction
+     - 0:24:40
+   * - first ECO round, with its extraction
+     - 0:15:50
+   * - second ECO round
+     - 0:06:56
+   * - fill, GDS and extraction at three corners
+     - 0:00:43
+   * - signoff, base revision
+     - 0:19:52
+   * - own checks, base revision
+     - 0:02:38
+   * - base revision, whole
+     - 1:23:24
+   * - eco1 patch, splice, repair, guided route, antenna rounds, extraction
+     - 0:15:42
+   * - eco1 resize and load buffers against the routed wires, GDS and extraction
+     - 0:04:26
+   * - eco1 synthesis and signoff
+     - 0:20:08
+   * - own checks, eco1
+     - 0:02:01
+   * - both revisions
+     - 2:05:41
+
+Earlier run of release 1.1 at a1b5040
+-------------------------------------
+
+This run was superseded by the one at b5165d4 above, because eco1 was open
+on its record in it. Its databases are the same as those of the later run,
+so its figures below hold for release 1.1.
 
 ``make signoff THREADS=8 CORES=7-14 SIDE_CORES=12-14`` was run once in a
 fresh clone at commit a1b5040, with an empty ``build/``, and nothing was
@@ -196,7 +306,7 @@ stood in the pending list for either.
 Earlier run of release 1.1 at 9ea6b80
 -------------------------------------
 
-This run was superseded by the one at a1b5040 above, because its eco1
+This run was superseded by the runs at a1b5040 and b5165d4 above, because its eco1
 changed 967 instances. Its base revision is the same, bit for bit, so its
 base figures below hold for release 1.1.
 

@@ -18,29 +18,26 @@ cells in blue, and the signal wiring on met1 and met2 in green, met3 in orange
 and met4 in red. Fill, taps and the power grid are left out.
 
 This is release 1.1, built by one `make signoff THREADS=8` in a fresh clone
-at commit a1b5040 with an empty `build/`, which rebuilt the base revision and
+at commit b5165d4 with an empty `build/`, which rebuilt the base revision and
 the ECO revision eco1 from the sources. That run gave:
-
-    SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF OPEN ipp_eco1 (not signed off): 30 passed; open: record; not applicable: rebuilt, levels, faults
-
-and every own check of both revisions passed, eco1's instance count among
-them (288 changed instances against 300). eco1 was open only on the
-record, because `runs/signoff.csv` still held the figures of its earlier
-build. `signoff run --record` on that build renewed eco1's rows, and the
-release bars on the same build then gave:
 
     SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ipp_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
-Both revisions are signed off. An earlier run of release 1.1 at commit
-9ea6b80 built the same base revision, bit for bit, but an eco1 of 967
-changed instances, and is kept as history in `runs/signoff_clean.rst`.
+and every own check of both revisions passed, eco1's instance count among
+them (288 changed instances against 300). The release bars on the same
+build gave the same two verdicts. Both revisions are signed off.
+
+Two earlier runs of release 1.1 are kept as history in
+`runs/signoff_clean.rst`. The run at commit a1b5040 built the same databases,
+byte for byte, but eco1 was open on its record there, because
+`runs/signoff.csv` still held an earlier eco1's figures. The run at commit
+9ea6b80 built the same base revision but an eco1 of 967 changed instances.
 
 ## Targets and results
 
-Every figure below comes from that run at commit a1b5040
-(`runs/signoff_clean.rst`), where the figures of the earlier run and of
+Every figure below comes from that run at commit b5165d4
+(`runs/signoff_clean.rst`), where the figures of the earlier runs and of
 release 1.0 also stand.
 
 | Target | Limit | Base revision | eco1 | Run |
@@ -87,10 +84,10 @@ The two surviving mutants are proved equal to the original by
 | Release | Commit of the run | Verdicts | Why a new release |
 | --- | --- | --- | --- |
 | 1.0 | 51ace74 | SIGNOFF PASS ipp and ipp_eco1, own checks passing (eco1 later counted at 793 changed instances) | first release of both revisions |
-| 1.1 | a1b5040 | SIGNOFF PASS ipp and ipp_eco1 on the release bars, every own check passing | the findings below |
+| 1.1 | b5165d4 | SIGNOFF PASS ipp and ipp_eco1 in the run and on the release bars, every own check passing | the findings below |
 
 Release 1.0 stays buildable at its commit. The hand-off views of release 1.1
-were built by `make views` and `make eco1-views` at commit a1b5040 on the
+were built by `make views` and `make eco1-views` at commit b5165d4 on the
 final databases of the release run, and read back by `make check-views` for
 both revisions (GDS, LEF, netlist, SPEF at three corners, Liberty for each
 mode at each corner, SDC for each mode).
@@ -115,10 +112,6 @@ Release 1.1 answers the findings of reading 1.0 as a chip integrator would
 
 ## Open
 
-- In the release run itself eco1 was open on its record, since
-  `runs/signoff.csv` then held the earlier eco1's figures. The record was
-  renewed from the same build and the release bars passed, but no whole
-  `make signoff` has yet run at a commit whose record matches eco1.
 - `scan_en` meets its budget by 18.2 ns at ss, but its tree is the chain of
   up to nine `buf_16` that placement's `repair_design` built for slew and
   load, and no repair in the flow times it.
@@ -128,12 +121,15 @@ Release 1.1 answers the findings of reading 1.0 as a chip integrator would
   would fail if the macro needed 0.111 ns of hold there.
 - eco1's incremental route reroutes 225 nets that it was not asked to (11
   clock nets among them), which sign-off's `nets_rerouted` (662) counts.
-  Their cause was not traced. The new wires' coupling onto unchanged nets
-  is repaired only where a net breaks its slew or load limit. On the same
-  frozen tree, eco1's insertion at ss reads 3.009 ns against the base's
-  2.971 ns, and that difference was not traced either.
-- The stage times of the release run were taken with other jobs (local CI,
-  the release bars, record run and views) on cores 0 to 6.
+  Its detailed route starts from 7,881 markers where the new wires meet the
+  old ones and rips up nets in the marked regions, and 212 of the 225 lie
+  within 50 um of a change, but which marker moved each net was not traced.
+- The new wires' coupling onto unchanged nets is repaired only where a net
+  breaks its slew or load limit. On the same frozen tree, eco1's insertion
+  at ss reads 3.009 ns against the base's 2.971 ns, because two of eco1's
+  long source nets run beside branch nets of the east clock column and add
+  31 and 23 fF to them (`runs/eco1.rst`, Clock insertion on the frozen
+  tree). The insertion and skew stay within their limits.
 
 ## Layout of the repository
 
@@ -179,5 +175,5 @@ scan-enable-timing` and, for eco1, `make eco1-cells`). `make record` writes
 the figures of both to `runs/signoff.csv` for the run that this README
 quotes, and `make release` runs the release bars of both. Each stage is
 rebuilt only when the content of its inputs changes. On 8 threads
-`make signoff` took 2 hours 13 minutes for both revisions in the release run,
-1 hour 31 minutes of it for the base revision.
+`make signoff` took 2 hours 6 minutes for both revisions in the release run,
+1 hour 23 minutes of it for the base revision.
