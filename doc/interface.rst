@@ -168,7 +168,7 @@ may be the header itself, carries ``tlast``. The kind of packet is
    * - 0x0
      - register write
      - pairs of words: register address in ``tdata[7:0]``, then the 16-bit
-       value
+       value, any number of pairs
    * - 0x1
      - defect list
      - pairs of words: row in ``tdata[9:0]``, then column in ``tdata[9:0]``,
@@ -182,8 +182,9 @@ may be the header itself, carries ``tlast``. The kind of packet is
      - one word per column from column 0: gain in ``tdata[12:0]``, unsigned
        Q2.11 (0x0800 is 1.0), up to 1024 words
 
-A defect list packet replaces the whole list. The list holds the complete
-pairs of the packet, in order, and a packet without payload empties it.
+Bits of a payload word outside its field are ignored. A defect list packet
+replaces the whole list. The list holds the complete pairs of the packet, in
+order, and a packet without payload empties it.
 
 Offsets and gains are stored in column pairs, with columns 2j and 2j+1 in one
 word. A table packet writes words 0 to n-1 of its table. If it ends on an
@@ -192,16 +193,16 @@ the end of the packet keep their values.
 
 Table packets write the memories while they arrive. Because the block no
 longer reads the tables once a frame's last pixel has passed the column
-correction, the write can never meet a read of the same frame. Reset does
-not clear the memories. If ``CONTROL[7]`` is set before the column tables
-have been written after power-up, the correction uses their power-up contents
-and counts their errors.
+correction, the write can never meet a read of the same frame. If
+``CONTROL[7]`` is set before the column tables have been written after
+power-up, the correction uses their power-up contents and counts their
+errors.
 
 Registers
 ---------
 
 Addresses are those of the register write packet. Writes to other addresses
-are ignored.
+are ignored, and so are the bits of a value that lie in no field.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +252,8 @@ are ignored.
    * - 0x09
      - ``INJECT_BITS``
      - ``[4:0]`` first bit, ``[9:5]`` second bit, ``[10]`` flip the second
-       bit too
+       bit too (a bit named twice is not flipped, so the word is written
+       unchanged)
      - 0
    * - 0x40 + 8r + c
      - ``COEF_r_c``
@@ -350,9 +352,13 @@ row carries ``tlast``. A crop that keeps nothing gives no pixel. The trailer
 follows the last kept pixel.
 
 Each output row leaves while the block takes the input row two lines below
-the row's centre. For a 2x2 bin, the clocks from the input clock of its
-bottom-right pixel to the clock of its output word, less two line times of W
-clocks, are at most 19 when lines arrive back to back.
+the row's centre. The latency of a 2x2 bin is counted from the clock in
+which its bottom-right pixel is on the input to the clock in which the bin's
+word is on the output, less two line times. It is 16 clocks with
+``KERNEL_W`` = 5 (15 with 3, 17 with 7), within the bound of 19. When lines
+arrive back to back, a line time is W clocks. With idle clocks between
+lines, the two line times are counted from the bottom-right pixel to the
+pixel in the same column two lines below.
 
 Trailer
 -------
@@ -473,10 +479,12 @@ armed injection. The bits act as they are written, not at the start of frame.
 For a line buffer only a write that carries a row of the frame and is read
 again in the frame is taken: buffer k at a row counter r with
 k <= r <= H-1+k and r <= H. The word is then read and counted at the next
-row. For a table or the defect list, the write comes from the next packet
-that writes the word. For the row sums, it is the next write of the bin
-column, which happens in an even row that has a partner row, with binning
-on. The last row of an odd H writes no row sums.
+row. An injection armed after a frame's last pixel and before its trailer
+may take a qualifying write of that frame or wait for one of the next frame,
+and either is allowed. For a table or the defect list, the write comes from
+the next packet that writes the word. For the row sums, it is the next write
+of the bin column, which happens in an even row that has a partner row, with
+binning on. The last row of an odd H writes no row sums.
 
 Protocol errors
 ---------------
@@ -505,7 +513,8 @@ trailer, and the block goes on as follows.
        packet
      - dropped frames
      - that pixel and every pixel up to the next accepted start of frame are
-       dropped, and the active registers are not updated
+       dropped without a framing count, and the active registers are not
+       updated. A packet in that time is taken as one between frames.
    * - a packet header inside a frame
      - packet, once for the packet
      - the packet is dropped up to its ``tlast``
@@ -527,7 +536,9 @@ Each rejected start of frame counts one dropped frame, also one that comes
 while an earlier frame is being dropped. The pixels of a dropped frame do not
 start the gap count again, so the next start of frame is measured from the
 last pixel of the last accepted frame. Any other malformed packet counts one
-packet error.
+packet error. For the trailer's 8-clock window, a dropped packet (inside a
+frame, or of an unknown kind) counts at its header, and any other malformed
+packet at its last word.
 
 Reset
 -----
@@ -537,9 +548,10 @@ periods of ``clk``, and ``clk`` must run during that time. Reset clears
 every register to its reset value, clears the counters and the frame number,
 empties the defect list, and ends any frame, packet or trailer in progress,
 so the output stream is idle (``m_axis_tvalid`` low) from the clock in which
-``rst_n`` falls. The memories keep their contents, which the block does not
-read as valid data until it has written them again. After reset the first
-start of frame needs no gap.
+``rst_n`` falls. Reset does not clear the memories. A line-buffer or row-sum
+word is used only after the block has written it again, and the column
+tables keep their contents and serve the correction as they stand when
+``CONTROL[7]`` is set. After reset the first start of frame needs no gap.
 
 ``rst_n`` is released through a two-stage synchronizer. Let e1 be the first
 rising edge of ``clk`` after ``rst_n`` rises. Words sampled on e1 and e2 are

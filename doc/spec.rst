@@ -46,8 +46,8 @@ The units follow the data from west to east.
      - memories with their code and test bypass, clock gate, clock
        multiplexer, reset synchronizer
 
-``KERNEL_W`` is the number of kernel columns, from 3 to 7. Every value in
-that range is supported and none changes the throughput.
+``KERNEL_W`` is the number of kernel columns, odd, from 3 to 7. None of the
+three values changes the throughput.
 
 Window advance
 ~~~~~~~~~~~~~~
@@ -148,7 +148,9 @@ Latency
 
 The latency bound is two line times plus 19 clocks, from the bottom-right
 pixel of a 2x2 bin entering to that bin's output. Two line times are spent
-waiting for the rows below the window centre. The clocks are budgeted as
+waiting for the rows below the window centre. The clocks are counted from
+the clock in which the pixel is on the input to the clock in which the word
+is on the output (Tegu-IPP interface, Output stream), and are budgeted as
 follows.
 
 .. list-table::
@@ -176,8 +178,8 @@ follows.
      - 1
    * - Stride, crop and output register
      - 1
-   * - Total with ``KERNEL_W`` = 5 (7)
-     - 16 (17)
+   * - Total with ``KERNEL_W`` = 3, 5 and 7
+     - 15, 16 and 17
 
 The memory reads are issued early enough that they add no latency.
 

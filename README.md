@@ -58,7 +58,7 @@ release 1.0 also stand.
 | Slew, capacitance and fanout (sign-off) | Liberty, 1.5 ns | pass | pass | `runs/signoff_clean.rst` |
 | Antenna ratio (sign-off) | kit rules | pass | pass (23 diodes added) | `runs/eco1.rst` |
 | Throughput into the window | at least 1000 pixels per 1000 clocks | 1000 | 1000 | bench `test=workload` |
-| Bin latency beyond two line times | at most 19 clocks | 15 | 15 | bench, every binning run |
+| Bin latency beyond two line times, from the pixel on the input to the word on the output | at most 19 clocks | 16 | 16 | bench, every binning run (its `bin_latency_excess_clks`, 15, counts from the edge that takes the pixel to the edge that sends the word) |
 | Cells (planned 37,000, ceiling 74,000) | `KERNEL_W` nearest 37,000 | 33,632 after synthesis at `KERNEL_W` = 5, 37,994 placed | | `runs/kernel_width.rst` |
 | ECO size | at most 300 cells added or moved | | 288 instances changed (169 logic, 96 buffers, 23 diodes; sign-off's `eco1_cells`, which leaves the diodes out, reads 265) | `make eco1-cells`, `runs/eco1.rst` |
 | Outline (die area goal) | 1.6:1, 45% utilization, at most 5,816,000 um2 | 3,049.8 x 1,906.7 um, 5,815,115 um2, 47.3% routed | frozen | `runs/signoff_clean.rst` |
