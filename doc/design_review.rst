@@ -82,7 +82,8 @@ First review
      - The first accepted word after reset could not be seen at the ports
      - medium
      - The interface states that words on e1 and e2 are dropped and the
-       word on e3 is taken (e4 when ``rst_n`` rises close to an edge).
+       word on e3 is taken (e2 when ``rst_n`` rises shortly after an edge,
+       which may then count).
      - ``test=reset``
    * - R8
      - The IR budget was given whole to the block and fed on every met5

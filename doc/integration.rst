@@ -154,10 +154,43 @@ Reset
 ``rst_n`` is active low and is asserted asynchronously. It must stay low for
 at least two periods of ``clk``, and ``clk`` must run during that time. The
 output stream is idle (``m_axis_tvalid`` low) from the clock in which
-``rst_n`` falls. The release passes the block's two-flop synchronizer, so the
-first input word that the block takes is the one on the third rising edge of
-``clk`` after ``rst_n`` rises, or on the fourth when ``rst_n`` rises less
-than 1 ns before an edge. Reset does not clear the memories.
+``rst_n`` falls. The release passes the block's two-flop synchronizer, and
+the interface document (Reset) gives the edge at which the first word is
+taken. A release shortly after an edge may still count that edge, within a
+window that follows from the layout. Counted from the edge at the block's
+pins, with the 5% derates, the clock reaches the synchronizer's first flop
+and ``rst_n`` reaches its reset pin as follows. The recovery time is
+negative, so a release that reaches the flop shortly after its clock still
+counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock at the flop (ns)
+     - ``rst_n`` at the flop (ns)
+     - Recovery / removal (ns)
+     - Window after the edge (ns)
+   * - ss_100C_1v60
+     - 2.577 to 2.851
+     - 1.500 to 1.658
+     - -0.370 / 0.703
+     - 1.29 to 2.06
+   * - tt_025C_1v80
+     - 1.418 to 1.568
+     - 0.795 to 0.878
+     - -0.182 / 0.349
+     - 0.72 to 1.12
+   * - ff_n40C_1v95
+     - 0.946 to 1.046
+     - 0.543 to 0.600
+     - -0.103 / 0.213
+     - 0.45 to 0.72
+
+A release before the window counts the edge, and one after it does not. The
+interface's bound of 2.1 ns covers every corner. The figures come from
+OpenSTA on the base revision's final database and parasitics, rebuilt from
+the sources of the release run (``runs/reset_release.rst``).
 
 Test mode and scan
 ------------------
@@ -198,11 +231,14 @@ it follows that flop's functional state while the block runs. Keep
 ``test_mode`` and ``scan_en`` low in functional operation, and drive
 ``scan_in`` to a fixed level.
 
-In both scan modes ``rst_n`` reaches the reset synchronizer through a delay
-cell, because ``scan_clk`` arrives there 2.8 ns after the tester's edge at
-ss. Your test program may release ``rst_n`` at the ``scan_clk`` edge, as the
-0.0 ns budget allows. Removal then holds by 0.316 ns at ss and 0.135 ns at
-ff over every flop.
+In both scan modes the 0.0 ns hold budget of ``rst_n``, like that of every
+other input, counts from the mean clock arrival at the registers, which is
+2.815 ns after the ``scan_clk`` edge at the block's pin at ss and 1.051 ns
+at ff. Your test program must therefore hold ``rst_n`` after the
+``scan_clk`` edge at the block's pin for the scan models' input hold, which
+is 2.088 ns at ss, 1.111 ns at tt and 0.731 ns at ff, for example by
+changing it on the falling edge of ``scan_clk``. Removal then holds by
+0.316 ns at ss and 0.135 ns at ff over every flop.
 
 Power
 -----

@@ -554,10 +554,10 @@ tables keep their contents and serve the correction as they stand when
 ``CONTROL[7]`` is set. After reset the first start of frame needs no gap.
 
 ``rst_n`` is released through a two-stage synchronizer. Let e1 be the first
-rising edge of ``clk`` after ``rst_n`` rises. Words sampled on e1 and e2 are
-dropped, and the first word taken is the one on e3. When ``rst_n`` rises
-less than 1 ns before an edge, that edge may not count as e1, so the first
-word is taken on e3 or e4.
+rising edge of ``clk`` after ``rst_n`` rises, both seen at the block's pins.
+Words sampled on e1 and e2 are dropped, and the first word taken is the one
+on e3. When ``rst_n`` rises less than 2.1 ns after an edge, that edge may
+count, so the first word is taken on e2 or e3.
 
 Order where requests meet
 -------------------------

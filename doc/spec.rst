@@ -201,12 +201,16 @@ reset. Its minimum length is two periods of ``clk``. Every control register
 has an asynchronous reset, so the length only has to cover the release of
 the synchronizer, whose two stages are both cleared by the assertion.
 
-In the scan modes the tester drives ``rst_n`` like any other input, on the
-scan clock and with 0 ns of hold. The scan clock reaches the synchronizer
-and the first registers of the reset tree about 2.8 ns after the tester's
-edge at ss, later than ``rst_n`` does, and the scan flops ask 0.66 ns of
-removal time. The placement stage therefore puts one delay cell
-(``sky130_fd_sc_hd__dlygate4sd3_1``, 1.14 ns at ss and 0.42 ns at ff) in
+In the scan modes the constraints time ``rst_n`` like any other input on
+the scan clock, with 0 ns of hold counted from the mean clock arrival at the
+registers. That arrival comes 2.815 ns after the edge at the block's
+``scan_clk`` pin at ss and 1.051 ns at ff, so the tester must hold
+``rst_n`` after the edge at the pin for the scan models' input hold
+(Tegu-IPP integration, Test mode and scan). The synchronizer's clock
+arrives later than the mean, and through its port buffer alone ``rst_n``
+would reach the synchronizer's flops inside their removal time.
+The placement stage therefore puts one delay cell
+(``sky130_fd_sc_hd__dlygate4sd3_1``, 1.27 ns at ss and 0.46 ns at ff) in
 front of the synchronizer's two flops and marks it dont_touch, so that the
 later timing repair keeps it. The functional bound of one pixel clock on
 ``rst_n`` keeps more than 2 ns of slack with it.

@@ -48,3 +48,4 @@ make signoff at a1b5040 (base; release 1.1),sign-off,0.296,0,0.072,0,0,2702955,s
 make signoff at a1b5040 (eco1; release 1.1; 288 changed instances),sign-off,0.218,0,0.074,0,0,2709472,signoff_clean.rst
 make signoff at b5165d4 (base; release 1.1; databases equal to the run at a1b5040),sign-off,0.296,0,0.072,0,0,2702955,signoff_clean.rst
 make signoff at b5165d4 (eco1; release 1.1; 288 changed instances; record passing),sign-off,0.218,0,0.074,0,0,2709472,signoff_clean.rst
+rebuild of the base at 155aa45 (make spef; sign-off timing groups only; reset release window),final with parasitics,0.296,0,0.072,,,,reset_release.rst

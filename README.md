@@ -131,6 +131,11 @@ Release 1.1 answers the findings of reading 1.0 as a chip integrator would
   31 and 23 fF to them (`runs/eco1.rst`, Clock insertion on the frozen
   tree). The insertion and skew stay within their limits.
 
+- No test exercises the release window of `rst_n` after an edge, because
+  RTL simulation has no delays. The window is read from the layout
+  (`runs/reset_release.rst`), and the model still treats a release less
+  than 1 ns before an edge as uncertain.
+
 ## Layout of the repository
 
 | Folder | Contents |
