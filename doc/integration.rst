@@ -235,10 +235,11 @@ In both scan modes the 0.0 ns hold budget of ``rst_n``, like that of every
 other input, counts from the mean clock arrival at the registers, which is
 2.815 ns after the ``scan_clk`` edge at the block's pin at ss and 1.051 ns
 at ff. Your test program must therefore hold ``rst_n`` after the
-``scan_clk`` edge at the block's pin for the scan models' input hold, which
-is 2.088 ns at ss, 1.111 ns at tt and 0.731 ns at ff, for example by
-changing it on the falling edge of ``scan_clk``. Removal then holds by
-0.316 ns at ss and 0.135 ns at ff over every flop.
+``scan_clk`` edge at the block's pin until that arrival, as the 0.0 ns
+budget asks of every input, for example by changing it on the falling edge
+of ``scan_clk``. Removal then holds by 0.316 ns at ss and 0.135 ns at ff
+over every flop. The scan models' input hold of ``rst_n`` is shorter and is
+not the figure to program.
 
 Power
 -----

@@ -205,8 +205,8 @@ In the scan modes the constraints time ``rst_n`` like any other input on
 the scan clock, with 0 ns of hold counted from the mean clock arrival at the
 registers. That arrival comes 2.815 ns after the edge at the block's
 ``scan_clk`` pin at ss and 1.051 ns at ff, so the tester must hold
-``rst_n`` after the edge at the pin for the scan models' input hold
-(Tegu-IPP integration, Test mode and scan). The synchronizer's clock
+``rst_n`` after the edge at the pin until that arrival (Tegu-IPP
+integration, Test mode and scan). The synchronizer's clock
 arrives later than the mean, and through its port buffer alone ``rst_n``
 would reach the synchronizer's flops inside their removal time.
 The placement stage therefore puts one delay cell

@@ -95,8 +95,9 @@ Sign-off's removal in ``shift`` and ``capture`` on the same database is
 +0.316 ns at ss and +0.135 ns at ff (``u_substitution.pending_value[4]``),
 and +0.408 ns and +0.181 ns at the synchronizer's first flop. These checks
 count ``rst_n`` from the mean clock arrival, so they hold only when the
-tester keeps ``rst_n`` for the scan models' input hold after the edge at the
-pin.
+tester keeps ``rst_n`` after the edge at the pin until that arrival, 2.815 ns
+at ss and 1.051 ns at ff. The scan models' input hold of ``rst_n`` (2.088 and
+0.731 ns) is shorter than that arrival by more than the removal slack.
 
 Bin latency
 -----------
